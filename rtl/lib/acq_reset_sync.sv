@@ -1,0 +1,27 @@
+// Reset synchronizer: asserts at once, releases on the clock.
+// Two plain flops follow the asynchronous pair, because the pair's output
+// can fall anywhere in the cycle and it feeds synchronous resets only.
+module acq_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic rst_n
+);
+
+  logic [1:0] release_pipe;
+  logic [1:0] retime_pipe;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      release_pipe <= 2'b00;
+    end else begin
+      release_pipe <= {release_pipe[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retime_pipe <= {retime_pipe[0], release_pipe[1]};
+  end
+
+  assign rst_n = retime_pipe[1];
+
+endmodule
