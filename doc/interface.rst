@@ -145,22 +145,32 @@ offset           name         access  content
 0x0C0 to 0x0CC   CODE[0:3]    R/W     staging for a 128-chip code word
 0x0D0            CODE_LOAD    W       bits 7:0 word address, bits 10:8 bank
 0x100 + 4n       SEARCH[n]    R/W     set-up of search n (n = 0 to 31)
+0x180 + 4n       STATE[n]     R       state of search n
 ===============  ===========  ======  ============================================
 
 Write-only registers read as 0, and a write to a read-only register has no
-effect. Every other offset below 0x1000 is outside the map. SEARCH[n]:
+effect. Every other offset below 0x1000 is outside the map.
+
+SEARCH[n]:
 
 =====  ==========================================================================
 bits   field
 =====  ==========================================================================
-7:0    coherent length in segments, minus 1
-15:8   noncoherent count (coherent intervals in a dwell), minus 1
-18:16  coherent shift (right shift of segment sums, 0 to 7)
-23:19  noncoherent shift (right shift of squared sums, 0 to 31)
-24     repeat
-26:25  state, read only: 0 idle, 1 running, 2 waiting for its report to leave
-28:27  start generation, read only
-29     start pending, read only
+15:0   coherent length in segments, minus 1
+23:16  noncoherent count (coherent intervals in a dwell), minus 1
+26:24  coherent shift (right shift of segment sums, 0 to 7)
+30:27  noncoherent shift (right shift of squared sums, 0 to 15)
+31     repeat
+=====  ==========================================================================
+
+STATE[n]:
+
+=====  ==========================================================================
+bits   field
+=====  ==========================================================================
+1:0    0 idle, 1 running, 2 waiting for its report to enter the report queue
+3:2    start generation
+4      start pending
 =====  ==========================================================================
 
 Context words

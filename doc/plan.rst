@@ -163,3 +163,27 @@ whose start generation is not the search's current one is discarded. When the
 count reaches zero the report is queued (see doc/interface.rst for its format).
 The overrun flag is set by any dropped segment between the dwell's first frame
 and its last.
+
+Scaling
+~~~~~~~
+
+The shifts keep noise and a strong signal inside the 16-bit coherent and
+32-bit noncoherent sums. We size them for input noise of 3 LSB rms on I and Q.
+The table entries have a magnitude of about 7.1, so each wiped-off component
+carries about 21 LSB rms, and a segment sum of 24 samples about 104. Over n
+segments the coherent noise grows to 104 sqrt(n) before the shift. We choose
+the smallest coherent shift that brings it to 1,024 or less:
+
+    s_c = max(0, ceil(log2(104 sqrt(n) / 1024)))
+
+That leaves room for a signal 30 times the noise (a coherent SNR of about
+29 dB) before the sums clip. For example, a 1 ms C/A or B1I interval is 2,560
+segments and takes s_c = 3, and a 4 ms E1-C interval (10,240 segments) takes
+s_c = 4.
+
+A square is at most 2^31, so m noncoherent intervals fit in 32 bits with
+
+    s_n = max(0, ceil(log2(m)) - 1)
+
+A search with a shift below these values still works, and a clipped sum sets
+the report's saturation flag.
