@@ -1,0 +1,7 @@
+# On-chip variation, shared by every level and mode
+
+# 5% on every cell and net, early and late
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
