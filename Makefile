@@ -1,0 +1,88 @@
+# Choiseul-ACQ build: synthesis, layout, sign-off and hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD := build
+
+# A stage reruns only when its command or the content of its inputs changes,
+# so a fresh checkout over an old build/ redoes nothing that is still valid.
+STAMP := scripts/stamp
+
+# RTL files of a level, in the order that designs/LEVEL.json lists them
+design_files = $(shell python3 -c 'import glob, json, sys; \
+  names = [name for pattern in json.load(open(sys.argv[1]))["files"] for name in sorted(glob.glob(pattern))]; \
+  print(*dict.fromkeys(names))' designs/$(1).json)
+
+bench_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' designs/$(1).json)
+
+BANK_FILES := $(call design_files,acq_bank)
+TOP_FILES := $(call design_files,acq_top)
+BANK_SYNTH := $(BUILD)/acq_bank/synth
+TOP_SYNTH := $(BUILD)/acq_top/synth
+
+include tools/tools.mk
+-include tools/pnr.mk
+
+# The layout flow may name the bank's slow Liberty view (BANK_SLOW_LIB) and the
+# target that writes it (BANK_VIEWS). The top is then synthesized against it,
+# else with the bank as a black box.
+BANK_SLOW_LIB ?= -
+BANK_VIEWS ?=
+
+.PHONY: all synth synth-bank synth-top equiv-bank equiv-top sim signoff early handoff clean
+
+all: synth $(PNR_ALL)
+
+synth: synth-bank synth-top
+
+synth-bank:
+	@$(call synthesize,acq_bank,$(BANK_SYNTH),constraints/acq_bank_func.sdc,-,$(BANK_FILES))
+
+synth-top: $(BANK_VIEWS)
+	@$(call synthesize,acq_top,$(TOP_SYNTH),constraints/acq_top_func.sdc,$(BANK_SLOW_LIB),$(TOP_FILES))
+
+# synthesized netlists against the RTL
+equiv-bank: synth-bank
+	@$(call prove_synthesis,acq_bank,$(BANK_SYNTH),$(BANK_FILES),)
+
+equiv-top: synth-top
+	@$(call prove_synthesis,acq_top,$(TOP_SYNTH),$(TOP_FILES),acq_bank)
+
+# one run of the testbench on the RTL, with the macro and clock gate models
+TEST ?= systems
+SIM := $(BUILD)/sim
+sim:
+	mkdir -p $(SIM)
+	@$(call simulate,$(SIM)/$(TEST).log,$(TOP_FILES) $(wildcard models/*.sv) $(call bench_files,acq_top),+test=$(TEST))
+	tail -n 3 $(SIM)/$(TEST).log
+	grep -q '^BENCH PASS' $(SIM)/$(TEST).log && ! grep -q '^BENCH FAIL' $(SIM)/$(TEST).log
+
+# Sign-off of both levels, the bank first since the top reads its result.
+signoff: all
+	signoff run signoff/acq_bank.toml
+	signoff run signoff/acq_top.toml
+
+# Constraints and taps before routing, on the placed DEF where the layout flow
+# names one (BANK_EARLY, TOP_EARLY), else on the synthesized netlist.
+BANK_EARLY ?= $(BANK_SYNTH)/synth.v
+TOP_EARLY ?= $(TOP_SYNTH)/synth.v
+early: synth
+	signoff run signoff/acq_bank.toml --early $(BANK_EARLY)
+	signoff run signoff/acq_top.toml --early $(TOP_EARLY)
+
+# Hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of
+# each level, from the layout and from the last sign-off run.
+HANDOFF := $(BUILD)/handoff
+handoff: signoff
+	mkdir -p $(HANDOFF)/acq_bank $(HANDOFF)/acq_top
+	cp constraints/acq_bank_*.sdc constraints/acq_derates.sdc $(HANDOFF)/acq_bank/
+	cp constraints/acq_top_*.sdc constraints/acq_derates.sdc $(HANDOFF)/acq_top/
+	cp $(BANK_HANDOFF) $(HANDOFF)/acq_bank/
+	cp $(TOP_HANDOFF) $(HANDOFF)/acq_top/
+	cp $(BUILD)/signoff/acq_bank/parasitics/*.spef $(BUILD)/signoff/acq_bank/layout/final.v $(HANDOFF)/acq_bank/
+	cp $(BUILD)/signoff/acq_top/parasitics/*.spef $(BUILD)/signoff/acq_top/layout/final.v $(HANDOFF)/acq_top/
+
+clean:
+	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)
