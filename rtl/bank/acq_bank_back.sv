@@ -101,11 +101,20 @@ module acq_bank_back
 
   assign test_enable = scan_en | test_mode;
 
+  // local resets, one for the lanes and drain, one for the accumulators onward
+  (* keep *) logic lane_rst_n;
+  (* keep *) logic back_rst_n;
+
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+    back_rst_n <= rst_n;
+  end
+
   // The slot control is captured with the slot's last sample and holds for
   // 23 cycles. Each unit copies it one cycle before the slot's group 0 reaches
-  // the unit, which is at most 10 cycles after the drain loads.
+  // the unit, which is at most 11 cycles after the drain loads.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!back_rst_n) begin
       last_sample <= 1'b0;
       drain_load <= 1'b0;
     end else begin
@@ -135,7 +144,7 @@ module acq_bank_back
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     acq_lane_group u_lanes (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (lane_rst_n),
       .test_enable  (test_enable),
       .sample_valid (lane_valid),
       .sample_first (lane_first),
@@ -149,7 +158,7 @@ module acq_bank_back
 
   acq_drain u_drain (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lane_rst_n),
     .test_enable (test_enable),
     .load        (drain_load),
     .advance     (drain_advance),
@@ -162,7 +171,7 @@ module acq_bank_back
   // coherent accumulate
   acq_coherent u_coherent (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (back_rst_n),
     .test_enable    (test_enable),
     .start          (drain_load),
     .slot           (slot),
@@ -208,7 +217,7 @@ module acq_bank_back
   // noncoherent sums
   acq_noncoherent u_noncoherent (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (back_rst_n),
     .test_enable       (test_enable),
     .start             (dump_start),
     .slot              (slot),
@@ -255,7 +264,7 @@ module acq_bank_back
   // peak, flags and record
   acq_peak_detector u_peak_detector (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (back_rst_n),
     .test_enable    (test_enable),
     .start          (peak_start),
     .slot           (slot),
@@ -289,7 +298,7 @@ module acq_bank_back
 
   acq_record_queue u_record_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (back_rst_n),
     .push        (record_valid),
     .push_slot   (record_slot),
     .push_search (record_search),

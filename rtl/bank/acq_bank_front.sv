@@ -60,6 +60,17 @@ module acq_bank_front
 
   assign test_enable = scan_en | test_mode;
 
+  // Local resets, registered from the port before they fan out, in copies that
+  // synthesis keeps apart. The top sends no sample before the second cycle of
+  // rst_n high, the first in which the copies are high.
+  (* keep *) logic sample_rst_n;
+  (* keep *) logic front_rst_n;
+
+  always_ff @(posedge clk) begin
+    sample_rst_n <= rst_n;
+    front_rst_n <= rst_n;
+  end
+
   // schedule
   logic               frame_start;
   logic               read_a;
@@ -97,7 +108,7 @@ module acq_bank_front
 
   acq_slot_sequencer u_slot_sequencer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (front_rst_n),
     .test_enable         (test_enable),
     .frame_start         (frame_start),
     .ld_run              (ld_run),
@@ -153,7 +164,7 @@ module acq_bank_front
 
   acq_segment_buffer u_segment_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (sample_rst_n),
     .test_enable (test_enable),
     .smp_valid   (smp_valid),
     .smp_i       (smp_i),
@@ -175,7 +186,7 @@ module acq_bank_front
 
   acq_carrier_nco u_carrier_nco (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (front_rst_n),
     .test_enable (test_enable),
     .rate_load   (carrier_rate_load),
     .rate_start  (b_carrier_rate),
@@ -190,7 +201,7 @@ module acq_bank_front
 
   acq_wipeoff u_wipeoff (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (front_rst_n),
     .test_enable (test_enable),
     .enable      (wipe_enable),
     .sample_i    (sample_i),
@@ -212,7 +223,7 @@ module acq_bank_front
 
   acq_code_nco u_code_nco (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (front_rst_n),
     .test_enable (test_enable),
     .rate_load   (code_rate_load),
     .rate_start  (b_code_rate),
@@ -225,7 +236,7 @@ module acq_bank_front
 
   acq_chip_window u_chip_window (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (front_rst_n),
     .test_enable              (test_enable),
     .load                     (window_load),
     .advance                  (window_advance),
@@ -254,7 +265,7 @@ module acq_bank_front
 
   acq_load_port u_load_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (front_rst_n),
     .test_enable     (test_enable),
     .ld_valid        (ld_valid),
     .ld_code         (ld_code),
@@ -279,7 +290,7 @@ module acq_bank_front
 
   acq_context_port u_context_port (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (front_rst_n),
     .test_enable         (test_enable),
     .read_a              (read_a),
     .read_b              (read_b),
@@ -336,7 +347,7 @@ module acq_bank_front
 
   acq_code_port u_code_port (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (front_rst_n),
     .test_enable      (test_enable),
     .code_read        (code_read),
     .code_slot        (b_code_slot),

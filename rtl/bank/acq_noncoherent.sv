@@ -1,9 +1,10 @@
 // Noncoherent sums. On the last segment of a coherent interval, each group of
-// new coherent sums is squared over two stages, shifted with rounding half to
-// even and added to the noncoherent sums of macros A (lanes 0-3 of the group)
-// and B (lanes 4-7), saturating at 2^32-1. The first interval of a dwell writes
-// without adding. The groups arrive in the coherent stage's pattern, so the
-// read-modify-write here keeps the same one access a cycle on each port.
+// new coherent sums is taken into operand registers, squared over two stages,
+// shifted with rounding half to even and added to the noncoherent sums of
+// macros A (lanes 0-3 of the group) and B (lanes 4-7), saturating at 2^32-1.
+// The first interval of a dwell writes without adding. The groups arrive in the
+// coherent stage's pattern, so the read-modify-write here keeps the same one
+// access a cycle on each port.
 module acq_noncoherent
   import acq_pkg::*;
 #(
@@ -52,20 +53,26 @@ module acq_noncoherent
   logic last_interval;
   logic [4:0] shift;
 
+  logic operand_valid;
   logic product_valid;
   logic square_valid;
   logic round_valid;
   logic sum_valid;
+  logic [GROUP_W-1:0] operand_group;
   logic [GROUP_W-1:0] product_group;
   logic [GROUP_W-1:0] square_group;
   logic [GROUP_W-1:0] round_group;
   logic [GROUP_W-1:0] sum_group;
 
+  logic operand_clk;
   logic product_clk;
   logic square_clk;
   logic round_clk;
   logic sum_clk;
   logic write_clk;
+
+  logic [7:0][COH_W-1:0] operand_i;
+  logic [7:0][COH_W-1:0] operand_q;
 
   // each coherent sum c is split as 256 h + l, with h signed and l unsigned
   logic [7:0][14:0] high_square_i;
@@ -97,13 +104,15 @@ module acq_noncoherent
   // stage tags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       square_valid <= 1'b0;
       round_valid <= 1'b0;
       sum_valid <= 1'b0;
       peak_valid <= 1'b0;
     end else begin
-      product_valid <= dump_valid;
+      operand_valid <= dump_valid;
+      product_valid <= operand_valid;
       square_valid <= product_valid;
       round_valid <= square_valid;
       sum_valid <= round_valid;
@@ -112,7 +121,8 @@ module acq_noncoherent
   end
 
   always_ff @(posedge clk) begin
-    product_group <= dump_group;
+    operand_group <= dump_group;
+    product_group <= operand_group;
     square_group <= product_group;
     round_group <= square_group;
     sum_group <= round_group;
@@ -121,37 +131,54 @@ module acq_noncoherent
 
   assign peak_start = sum_valid & last_interval & (sum_group == '0);
 
-  // read as a group arrives, write back four cycles later
+  // The read leaves with the operands, a cycle after the group arrives, so that
+  // it still comes four cycles ahead of its write. Reads and writes then take
+  // turns in blocks of four and never meet on the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
     end else begin
-      memory_enable <= dump_valid | sum_valid;
+      memory_enable <= operand_valid | sum_valid;
       memory_write <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    memory_address <= slot_base + 8'(sum_valid ? sum_group : dump_group);
+    memory_address <= slot_base + 8'(sum_valid ? sum_group : operand_group);
+  end
+
+  // The dump is taken from the coherent write data into operand registers
+  // first, so the squares start from registers of their own beside them
+  // rather than from the write registers at the coherent macros.
+  acq_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (dump_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_i <= dump_i;
+    operand_q <= dump_q;
   end
 
   // partial squares
   acq_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (dump_valid | ~rst_n),
+    .enable      (operand_valid | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      high_square_i[lane] <= 15'($signed(dump_i[lane][15:8])) * 15'($signed(dump_i[lane][15:8]));
-      high_square_q[lane] <= 15'($signed(dump_q[lane][15:8])) * 15'($signed(dump_q[lane][15:8]));
-      low_square_i[lane] <= 16'(dump_i[lane][7:0]) * 16'(dump_i[lane][7:0]);
-      low_square_q[lane] <= 16'(dump_q[lane][7:0]) * 16'(dump_q[lane][7:0]);
-      cross_i[lane] <= 16'($signed(dump_i[lane][15:8])) * 16'($signed({1'b0, dump_i[lane][7:0]}));
-      cross_q[lane] <= 16'($signed(dump_q[lane][15:8])) * 16'($signed({1'b0, dump_q[lane][7:0]}));
+      high_square_i[lane] <= 15'($signed(operand_i[lane][15:8])) * 15'($signed(operand_i[lane][15:8]));
+      high_square_q[lane] <= 15'($signed(operand_q[lane][15:8])) * 15'($signed(operand_q[lane][15:8]));
+      low_square_i[lane] <= 16'(operand_i[lane][7:0]) * 16'(operand_i[lane][7:0]);
+      low_square_q[lane] <= 16'(operand_q[lane][7:0]) * 16'(operand_q[lane][7:0]);
+      cross_i[lane] <= 16'($signed(operand_i[lane][15:8])) * 16'($signed({1'b0, operand_i[lane][7:0]}));
+      cross_q[lane] <= 16'($signed(operand_q[lane][15:8])) * 16'($signed({1'b0, operand_q[lane][7:0]}));
     end
   end
 
