@@ -57,10 +57,17 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1678 -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # The chains carry no data in functional mode and are timed in shift mode.
-# The scan ports get the report stream's budget, and their paths are false.
-set_input_delay {*}$core -max 339 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 339 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan ports get the report stream's budget on their chain's clock
+# (chain 9 holds the hclk flops), and their paths are false.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 339 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 339 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 339 [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric -max 339 [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

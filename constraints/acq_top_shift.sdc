@@ -37,15 +37,17 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 2000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# A chain may hold flops of either clock, so its ports are timed against both.
-set_input_delay {*}$core -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_input_delay {*}$fabric -add_delay -max 2000 [get_ports scan_in*]
-set_input_delay {*}$fabric -add_delay -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_output_delay {*}$fabric -add_delay -max 2000 [get_ports scan_out*]
-set_output_delay {*}$fabric -add_delay -min 0 [get_ports scan_out*]
+# Chains 0 to 8 hold core_clk flops and chain 9 the hclk flops.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 2000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
 
 # crossings
 source constraints/acq_top_crossings.sdc
