@@ -3,8 +3,8 @@ Choiseul-ACQ interface
 
 This page gives what is seen at the ports of acq_top and acq_bank, and the
 registers behind the AHB-Lite slave. The datapath arithmetic and the frame
-schedule are in the plan (doc/plan.rst). Cycles are core_clk cycles unless
-hclk is named. L is the lane count (64).
+schedule are in the Choiseul-ACQ plan. Cycles are core_clk cycles unless hclk
+is named. L is the lane count (64).
 
 Top-level ports
 ---------------
@@ -12,8 +12,8 @@ Top-level ports
 ==================  =====  =========  ===========================================
 port                dir    clock      function
 ==================  =====  =========  ===========================================
-core_clk            in               core clock, 1474.56 MHz
-hclk                in               AHB-Lite clock, 400 MHz
+core_clk            in                core clock, 1474.56 MHz
+hclk                in                AHB-Lite clock, 400 MHz
 core_rst_n          in     async      core reset, asserted low
 hresetn             in     hclk       AHB reset, asserted low, released on a
                                       rising hclk edge by the system
@@ -24,10 +24,10 @@ rpt_valid           out    core_clk   report valid
 rpt_ready           in     core_clk   report taken
 rpt_data[127:0]     out    core_clk   report word
 hsel                in     hclk       AHB-Lite slave select
-haddr[31:0]         in     hclk       address; bits 11:0 are decoded
+haddr[31:0]         in     hclk       address, bits 11:0 decoded
 htrans[1:0]         in     hclk       transfer type
 hwrite              in     hclk       write
-hsize[2:0]          in     hclk       transfer size; only 3'b010 (word)
+hsize[2:0]          in     hclk       transfer size, 3'b010 (word) only
 hburst[2:0]         in     hclk       burst type, not used
 hprot[3:0]          in     hclk       protection, not used
 hwdata[31:0]        in     hclk       write data
@@ -48,7 +48,7 @@ Sample port
 
 A sample is taken in each cycle in which smp_valid is 1 at the port, so the
 front end must hold smp_valid to a single cycle per sample. The nominal
-cadence is one sample every 24 cycles; the engine accepts any spacing.
+cadence is one sample every 24 cycles, and the engine accepts any spacing.
 
 Samples are counted from the end of a core reset. The first sample after reset
 is number 0, and samples 24m to 24m+23 form segment m. When the last sample of
@@ -59,6 +59,8 @@ sticky overrun flag (STATUS bit 0). At the nominal cadence every segment starts
 a frame and frames run back to back.
 
 A sample reaches its bank's segment buffer 4 cycles after it is at the pin.
+After a core reset, the first sample taken is the first one at the pin in a
+cycle in which the core is out of reset (see Resets).
 
 Report port
 -----------
@@ -67,8 +69,13 @@ rpt_valid and rpt_data leave from registers. A report is taken in a cycle in
 which rpt_valid and rpt_ready are both 1. The data registers load only while
 rpt_valid is 0, so rpt_valid is 0 for at least one cycle after each report is
 taken. rpt_data holds its value while rpt_valid is 1. No report is lost or
-repeated whatever rpt_ready does. rpt_valid is 0 during a core reset and in the
-cycle after it ends.
+repeated whatever rpt_ready does. The report queue holds four reports. When it
+is full, finished reports wait in the merge and their searches' restarts wait
+with them, while the banks never wait.
+
+rpt_valid falls within 3 cycles of core_rst_n falling, stays 0 during the core
+reset and in the cycle after it ends, and a report not taken before it falls
+is lost.
 
 Report word:
 
@@ -94,29 +101,36 @@ bits       field
 
 The peak is the largest noncoherent sum over every lane of every context of the
 search. Equal sums are decided for the lower bank, then the lower slot, then the
-lower lane. Reports of different searches may come in any order; the reports
-of one search come in the order of its dwells.
+lower lane, whatever order the records reach the merge in. Reports of
+different searches may come in any order, and the reports of one search come
+in the order of its dwells.
 
 AHB-Lite slave
 --------------
 
 The slave takes word transfers only. A transfer is taken in the address phase
-when hsel, hready and htrans[1] are 1. Writes are posted into a command queue
-to the core domain; reads wait for the core's reply. Commands are applied in
-the order they are taken.
+when hsel, hready and htrans[1] are 1, so SEQ and NONSEQ are taken alike. Only
+haddr[11:0] is decoded, and the map repeats every 4 KB. Writes are posted into
+a command queue of eight entries to the core domain. A read goes through the
+same queue and waits for the core's reply, so it sees every earlier write
+applied. Commands are applied in the order they are taken.
 
-=========================================  ===================================
-case                                       response
-=========================================  ===================================
-write, queue has room                      OKAY, no wait state
-write, queue full                          wait states until there is room
-read                                       wait states until the reply, OKAY
-hsize not word, or haddr[1:0] not 0        two-cycle ERROR, no effect
-offset not in the map                      two-cycle ERROR, no effect
-core in reset                              two-cycle ERROR, no effect
-command or reply queue still in reset      wait states until it leaves reset
-read waiting when the core is reset        two-cycle ERROR
-=========================================  ===================================
+=============================================  ===================================
+case                                           response
+=============================================  ===================================
+write, queue has room                          OKAY, no wait state
+write, queue full                              wait states until there is room,
+                                               then OKAY
+read                                           wait states until the reply, OKAY
+hsize not word, or haddr[1:0] not 0            two-cycle ERROR, no effect
+offset not in the map                          two-cycle ERROR, no effect
+core in reset, as the slave sees it            two-cycle ERROR, no effect
+command or reply queue still in reset          wait states until it leaves reset
+read waiting when the core is reset            two-cycle ERROR
+write waiting for room when the core is reset  wait states until the queues
+                                               return, then OKAY, and the write
+                                               is applied after the reset
+=============================================  ===================================
 
 An ERROR response is hresp 1 with hreadyout 0 for one cycle, then hresp 1 with
 hreadyout 1. hrdata is 0 except in the data phase of an OKAY read.
@@ -131,12 +145,13 @@ offset           name         access  content
 ===============  ===========  ======  ============================================
 0x000            ID           R       {16'hAC01, L[7:0], 8'd8}
 0x004            STATUS       R/W1C   bit 0 overrun, bit 1 command error (sticky,
-                                      write 1 to clear); bit 2 a frame is running,
+                                      write 1 to clear), bit 2 a frame is running,
                                       bit 3 engine idle (read only)
-0x008            SAMPLES      R       samples taken since the core reset ended
+0x008            SAMPLES      R       samples taken since the core reset ended,
+                                      modulo 2^32 like the report's epoch
 0x00C            COMMAND      W       bits 4:0 search, bits 9:8 operation
-                                      (1 start, 2 stop; 0 and 3 set the command
-                                      error flag)
+                                      (1 start, 2 stop, while 0 and 3 set the
+                                      command error flag)
 0x040 to 0x05C   CTX_A[0:7]   R/W     staging for context word A, bits
                                       32i+31:32i in CTX_A[i]
 0x060 to 0x07C   CTX_B[0:7]   R/W     staging for context word B
@@ -149,7 +164,8 @@ offset           name         access  content
 ===============  ===========  ======  ============================================
 
 Write-only registers read as 0, and a write to a read-only register has no
-effect. Every other offset below 0x1000 is outside the map.
+effect. Every other offset below 0x1000 is outside the map. A sticky flag that
+is set in the same cycle as a write of 1 to it stays set.
 
 SEARCH[n]:
 
@@ -168,7 +184,8 @@ STATE[n]:
 =====  ==========================================================================
 bits   field
 =====  ==========================================================================
-1:0    0 idle, 1 running, 2 waiting for its report to enter the report queue
+1:0    0 idle, 1 running, 2 waiting: a repeating search between the end of a
+       dwell and the start of its next round
 3:2    start generation
 4      start pending
 =====  ==========================================================================
@@ -198,7 +215,7 @@ word A    field
 word B    field
 ========  ==================================================================
 31:0      carrier rate per sample, signed, 2^32 to a cycle
-63:32     code rate per sample, unsigned, 2^32 to a half-chip; below 2^32/12
+63:32     code rate per sample, unsigned, 2^32 to a half-chip, below 2^32/12
 65:64     system: 0 GPS L1 C/A, 1 Galileo E1-C, 2 BeiDou B1I (3 acts as 0)
 76:66     generator 2 state at the start of the code period
 79:77     memory code slot (E1-C)
@@ -212,8 +229,11 @@ Code memory
 Each bank holds eight 4,092-chip memory codes, slot p in word addresses 32p to
 32p+31. Chip c of slot p is bit c mod 128 of word 32p + c/128. A chip value 1
 is a replica value of -1. CODE_LOAD writes the staged 128 bits to one word of
-one bank's code memory. Code words are not checked against running contexts: a
-context that reads the word after the write sees the new chips.
+one bank's code memory. Code loads are not checked against running contexts.
+An E1-C context reads at most one code word in a slot, and a load write takes
+a cycle with no read, so in the slot of the write a context may see the old
+word or the new one, and from the next slot on it sees the new one. Software
+should stop the searches that use a code slot before it loads that slot.
 
 Commands
 ~~~~~~~~
@@ -225,14 +245,16 @@ whose word B names it with the member bit set, in any bank.
 command                   effect
 ========================  ==================================================
 start n                   the search's members start together at the next
-                          latch, with the start generation incremented; a
-                          running search is restarted
-stop n                    the members stop at the next latch; no report is
-                          made for the dwell under way
-SEARCH[n] write           taken only while the search is idle with no start
-                          pending
-CTX_LOAD                  taken only if the context's present search and the
-                          staged search are both idle with no start pending
+                          latch, with the start generation incremented, and
+                          a running search is restarted
+stop n                    the members stop at the next latch, and no report
+                          is made for the dwell under way
+SEARCH[n] write           taken only while the search is idle (STATE 0) with
+                          no start pending
+CTX_LOAD                  taken only for slots 0 to 23, and only if the
+                          context's present search and the staged search are
+                          both idle with no start pending (a search counts
+                          only where the member bit is set)
 CODE_LOAD                 always taken
 ========================  ==================================================
 
@@ -243,11 +265,24 @@ stop stops it. A stop of an idle search has no effect.
 
 Starts and stops are latched once per frame, in the cycle in which the segment
 that starts the frame completes, 20 cycles before the frame's first cycle at the
-banks, and apply from that frame. While the engine is idle, a start or stop is
-latched in the cycle in which it is applied. A command applied in the same cycle
-as a latch waits for the next latch. The engine is idle from 96 cycles after a
-frame ends, when every write-back and record of that frame is done, until a
-segment starts a frame.
+banks (the cycle of smp_start at the bank ports), and apply from that frame. A
+start or stop applied in the latch cycle or earlier takes effect at that latch,
+and one applied later waits for the next latch. While the engine is idle, a
+start or stop takes effect as soon as it is applied. The engine is idle from 96
+cycles after a frame ends, when every write-back and record of that frame is
+done, until a segment starts a frame. The slot control of every slot of a frame
+is read from the search table after that frame's latch, so a start or stop
+reaches every member in every bank in the same frame.
+
+A start of a search that is not running, and whose last report has not yet
+entered the report queue, stays pending (STATE bit 4) until the report has
+entered it, and then takes the next latch. A start of a running search
+restarts it at the next latch, and the dwell under way is not reported. A dwell is complete at the latch that follows its last
+frame, so a start or stop latched there or later leaves its report to come.
+
+A context load changes the context's membership when it is taken. A load with
+the member bit 0 takes the context out of its search, and every later start
+counts the members as the loads have left them.
 
 After a latch, context loads are held until frame cycle 16, so that the last
 write-back of a context stopped there is done first. A context load is complete
@@ -258,11 +293,14 @@ Searches
 
 A started search runs for its dwell: the coherent length times the noncoherent
 count, in frames. When it ends, each member's record goes to the peak merge,
-which issues the report once every member's record is in. A repeating search
-waits until its report has entered the report queue and then restarts at the
-next latch, with a new epoch and start generation. A search that does not repeat
-becomes idle when its dwell ends. A member keeps its NCO and window advancing in
-every frame from its start to its stop, also while its search waits.
+which sends the report once every member's record is in. A repeating search
+then waits (STATE 2) and restarts with a new epoch and start generation at the
+first latch after its report has entered the report queue. It never restarts
+by itself at the latch that follows its dwell's last frame, so at least one
+frame lies between two rounds. For example, a dwell whose last frame has epoch 24m starts
+its next round at epoch 24(m+2) at the earliest. A search that does not repeat
+becomes idle when its dwell ends. A member keeps its NCO and window advancing
+in every frame from its start to its stop, also while its search waits.
 
 Resets
 ------
@@ -271,22 +309,48 @@ Resets
 reset              effect
 =================  ====================================================================
 core_rst_n alone   every search and context stops, queued reports are dropped,
-                   rpt_valid goes to 0, samples are ignored, the sample count
-                   restarts at 0; AHB transfers get ERROR while the core is in reset;
-                   a read waiting for its reply ends with ERROR; both queues reset
-hresetn alone      the slave and both queues reset, dropping the commands in flight;
-                   searches keep running and reports keep coming
+                   rpt_valid goes to 0, samples are ignored and the sample count
+                   restarts at 0. AHB transfers get ERROR while the core is in
+                   reset, a read waiting for its reply ends with ERROR, and both
+                   queues reset.
+hresetn alone      the slave and both queues reset, dropping the commands still in
+                   the queues and a read reply in flight. A command that the core
+                   has already taken is completed, a context load among them.
+                   Searches keep running, reports keep coming, and the staging
+                   registers and search table keep their contents.
 =================  ====================================================================
 
-core_rst_n is asserted asynchronously. The core leaves reset 4 cycles after
-core_rst_n rises. hresetn is the slave's synchronous reset: a transfer in the
-first hclk cycle after hresetn rises is taken. Either pin resets both halves of
-both queues for any pulse width. Each half leaves reset only after the other
-half has left it, and a transfer that needs a queue still in reset waits.
-After a core reset every search is idle with its set-up at 0, and no context
-is a member of any search, so software loads searches and contexts again. The
-memories keep their contents, and stale accumulator contents have no effect,
-since the first segment of a dwell writes its sums without adding.
+core_rst_n is asserted asynchronously, and each clock domain sees it through
+its own synchronizer:
+
+==========================  ==============================  ==============================
+seen by                     after core_rst_n falls          after core_rst_n rises
+==========================  ==============================  ==============================
+core logic                  after 2 cycles                  leaves reset after 4 cycles
+rpt_valid                   0 within 3 cycles               0 until a cycle after the core
+                                                            leaves reset
+AHB slave                   after 2 hclk cycles             after 4 hclk cycles
+==========================  ==============================  ==============================
+
+Because of the slave's lag, a write taken in the first two hclk cycles after
+core_rst_n falls can complete OKAY and be lost with the queue. A read taken
+then ends with ERROR. ERROR starts with the first transfer taken once the slave
+sees the reset. A write that waits for room in its data phase when the core
+resets is posted once the queues return, and is applied to the core after its
+reset.
+
+hresetn is the slave's synchronous reset, and a transfer in the first hclk
+cycle after hresetn rises is taken. Either pin resets both halves of both
+queues for any pulse width. Each half leaves reset only after the other half
+has left it, and a transfer that needs a queue still in reset waits. At the
+nominal clocks the queues return about 10 hclk cycles after the later of the
+two pins rises.
+
+After a core reset every search is idle with its set-up at 0, no context is a
+member of any search, and the staging registers read 0, so software loads
+searches and contexts again. The memories keep their contents, and stale
+accumulator contents have no effect, since the first segment of a dwell writes
+its sums without adding.
 
 Bank ports
 ----------
@@ -334,11 +398,15 @@ rec_phase[12:0]     out    the code phase of that lane at the dwell's first
 rec_noise[31:0]     out    lane sum of noncoherent sums >> ceil(log2 L)
 rec_flags[1:0]      out    bit 0 coherent, bit 1 noncoherent saturation
                            during the dwell
-scan_en             in     scan shift enable; opens the clock gates
-test_mode           in     test mode; opens the clock gates
+scan_en             in     scan shift enable, opens the clock gates
+test_mode           in     test mode, opens the clock gates
 scan_in[1:0]        in     scan chain inputs
 scan_out[1:0]       out    scan chain outputs
 ==================  =====  ===================================================
+
+rst_n is a synchronous reset. The bank registers it once more into local
+copies, so the top sends no smp_valid and no ld_valid in the first cycle in
+which rst_n is 1.
 
 Cycle numbers here count at the bank's ports. If smp_start is 1 in cycle t, the
 bank's frame cycle 0 is cycle t+20 (FRAME_LEAD). A frame lasts 576 cycles and
@@ -353,10 +421,14 @@ ld_coh_*, ld_nc_* and ld_*_shift matter only with ld_run and ld_acc.
 A load is a run of beats to one word, the last with ld_commit. Each beat stores
 ld_data in slice ld_index of the bank's staging register. After the commit beat
 the bank writes the staged word within 8 cycles (LOAD_GAP), and the top sends
-no beat to that bank in those cycles. A context word write lands in a cycle that
-no datapath access uses, so the datapath reads the new word at the context's
-next slot.
+no beat to that bank in those cycles. At the context memory the bank's state
+reads go first, then a waiting write-back, then the load write. At the code
+memory the chip read goes first, then the load write. A context word write
+therefore lands in a cycle that no datapath access uses, and the datapath reads
+the new word at the context's next slot. The top loads only contexts that do
+not run, so a load never meets an access to the same context.
 
-A record is taken in a cycle with rec_valid and rec_ready. The bank holds at
-least two records; the top takes one from each bank at least once in every 8
+A record is taken in a cycle with rec_valid and rec_ready, and the record
+outputs hold while rec_valid is 1 and the record is not taken. The bank holds at least
+two records, and the top takes one from each bank at least once in every 8
 cycles, so no record waits longer.

@@ -10,8 +10,8 @@ hypotheses in real time. The bank is hardened once as acq_bank and placed eight
 times under acq_top. The core clock runs at 1474.56 MHz (678 ps), exactly 24
 times the sample rate.
 
-The ports and registers are specified in doc/interface.rst. This page gives
-the arithmetic, the schedule and the physical plan.
+The ports and registers are specified in the Choiseul-ACQ interface
+specification.
 
 Frame and slots
 ---------------
@@ -160,7 +160,8 @@ For each search the merge keeps the best record, the number of records still
 due, the epoch, the start generation and an overrun flag. At each start it
 clears the best record and loads the count with the number of members. A record
 whose start generation is not the search's current one is discarded. When the
-count reaches zero the report is queued (see doc/interface.rst for its format).
+count reaches zero the report is queued (the interface specification gives its
+format).
 The overrun flag is set by any dropped segment between the dwell's first frame
 and its last.
 
@@ -187,3 +188,442 @@ A square is at most 2^31, so m noncoherent intervals fit in 32 bits with
 
 A search with a shift below these values still works, and a clipped sum sets
 the report's saturation flag.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper in rtl/lib. We model both macros ourselves
+(models/), because the kit ships no model of the context macro and its model of
+the 256x128 macro ORs each write into the old word. Neither macro has a write
+mask, so context and code words are staged in a register and written whole.
+
+==================  ================  ====  ============================  =========================
+memory              macro             bank  word                          per slot (L = 64)
+==================  ================  ====  ============================  =========================
+coherent I, Q       fakeram_256x128   2     8 lanes x 16 bits             8 reads, 8 writes
+noncoherent A, B    fakeram_256x128   2     4 lanes x 32 bits             8 reads, 8 writes, last
+                                                                          segment of an interval
+code                fakeram_256x128   1     128 chips                     1 read (E1-C), loads
+context             fakeram7_64x256   1     256 bits, 2 per context       2 reads, 1 write-back,
+                                                                          loads
+==================  ================  ====  ============================  =========================
+
+The accumulator word of lane group g of slot s is at address s L/8 + g, so L = 64
+uses 192 of the 256 words. Lane 8g+i sits in bits 16i+15:16i of a coherent word,
+and in bits 32(i mod 4)+31:32(i mod 4) of noncoherent word A (i < 4) or B.
+
+A read-modify-write of a single-port macro takes the read, three registered
+stages (read data, add, write data) and the write, so an accumulator macro
+needs L/4 accesses and a few cycles of pipeline in each 24-cycle slot. That is
+why 80 lanes is the upper bound. Every macro output goes straight into a
+register, and every macro input comes from a register, because the read data
+is 218 ps after the clock (240 ps with the 10% derate of a typical-only view).
+
+Memory schedule
+---------------
+
+The bank runs its schedule in frame cycles counted at its own ports. The top
+announces a frame with smp_start 20 cycles ahead of frame cycle 0
+(FRAME_LEAD). Those 20 cycles hold the top's work after its latch (up to 6
+cycles to write slot 0's control) and the bank's head start on slot 0 (its
+control is sampled 10 cycles before the slot), with 4 cycles to spare.
+Sample j of slot s reaches the lanes in frame cycle 24s+j. The carrier NCO
+takes it two cycles earlier and the code NCO one cycle earlier, so each stage
+switches context when sample 0 of the new context reaches it.
+
+Every macro access of the datapath has a fixed cycle in the slot. The table
+gives, for the context of slot s, the cycle in which the access is at the
+macro's input registers, and the same cycle as k, the frame cycle modulo 24.
+
+================  =====================================  ====================  ============
+memory            access                                 frame cycle           k
+================  =====================================  ====================  ============
+(port)            slot control sampled from the top      24s-10                14
+context           word A read                            24s-8                 16
+context           word B read                            24s-7                 17
+code              next chip read (E1-C only)             24s-4                 20
+context           word A written back                    24s+25                1
+coherent I, Q     groups 0-3 read, then written          24s+27 to 24s+34      3-6, 7-10
+coherent I, Q     groups 4-7 read, then written          24s+35 to 24s+42      11-14, 15-18
+noncoherent A, B  groups 0-3 read, then written          24s+33 to 24s+40      9-12, 13-16
+noncoherent A, B  groups 4-7 read, then written          24s+41 to 24s+48      17-20, 21-23, 0
+================  =====================================  ====================  ============
+
+For example, slot 5 plays its samples in frame cycles 120 to 143. Its words
+are read at 112 and 113, an E1-C context reads its next chip at 116, and word
+A goes back at 145. Its lane sums are complete in cycle 145 and the drain
+takes them at the end of that cycle. The coherent macros read them at 147 to
+150 and 155 to 158 and write them at 151 to 154 and 159 to 162. On the last
+segment of a coherent interval the noncoherent macros follow at 153 to 168.
+
+Word A is in its register at 24s-6 and word B at 24s-5, in time for the chip
+read, which needs the code slot from word B and the position from word A. The
+chip is in its register two cycles later, before the window loads at 24s-1.
+
+Each accumulator write comes four cycles after its read (read data, add,
+write data, write). Reads and writes take turns in blocks of four groups, so
+no macro is asked for a read and a write in one cycle. The noncoherent stage
+takes the coherent write data into operand registers beside its own macros,
+which puts each noncoherent read six cycles after the coherent read of the
+same group.
+
+At L = 64 each accumulator pair is busy in 16 of the 24 cycles of a slot, the
+noncoherent pair only in dump slots. At L = 80, groups 8 and 9 read at k = 19
+and 20 and write at k = 23 and 0, which takes 22 cycles and is the upper
+bound. The context macro has three fixed accesses a slot, and the code macro
+one.
+
+Loads take the free cycles. At the context port the reads go first, then a
+waiting write-back, then a load. At the code port the read goes first, then a
+load. A load that meets a fixed access waits a cycle, so every load is written
+within LOAD_GAP (8 cycles) of its commit beat. The write-back of slot s lands
+543 cycles before the context's next word A read, so it never races its own
+reload.
+
+The other schedule constants follow from the table:
+
+* The top writes slot s's control 3 to 6 cycles after its latch plus 24s (frame
+  cycles 24s-17 to 24s-14) and holds it until it writes slot s+1, so the
+  control is stable from 24s-14 to 24s+6. The interface requires 24s-14 to
+  24s-6, which is the sampling cycle 24s-10 with 4 cycles each side
+  (CONTROL_HOLD).
+* Slot 23's write-back lands at frame cycle 577, which is frame cycle 1 of the
+  next frame when frames run back to back. The top holds context loads after
+  a latch until frame cycle 16 (WRITEBACK_DONE), so a load to a context
+  stopped at that latch always follows its last write-back.
+* Slot 23's noncoherent writes end at frame cycle 600 and its record enters the
+  record queue at about 605. The bank promises every pipeline of its last slot
+  done within 96 cycles of the frame's end (TAIL_CYCLES, frame cycle 672),
+  which leaves more than 60 cycles of margin.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ==========  ====================  ===================================
+clock      port       period      uncertainty setup,    logic
+                                  hold
+=========  =========  ==========  ====================  ===================================
+core_clk   core_clk   678 ps      20 ps, 8 ps           banks, sample intake, scheduler,
+                                                        merge, report output
+hclk       hclk       2.5 ns      75 ps, 8 ps           AHB-Lite slave, hclk half of both
+                                                        queues
+=========  =========  ==========  ====================  ===================================
+
+The clocks are asynchronous. The command queue carries AHB transfers into the
+core and the reply queue carries read data back, both with Gray-coded
+pointers and two-flop synchronizers. The constraints bound every crossing with
+set_max_delay and set_false_path -hold, never with clock groups.
+
+ASAP7's scan flops have no asynchronous reset, so every register takes a
+synchronous reset. core_rst_n is asserted asynchronously into a reset
+synchronizer, which releases on core_clk and is followed by two plain flops, so
+the core leaves reset four cycles after the pin rises and no synchronous reset
+ever sees an edge inside the cycle. The banks get the reset one register later,
+and each bank registers it once more into local copies for its front and back
+halves, so that the port's late arrival never reaches a clock-gate enable.
+hresetn is released synchronously to hclk by the system, as AMBA requires, so
+it is the slave's own synchronous reset and is timed as an input. Both queues
+are reset from both pins, as the interface specification describes under
+Resets. Every clock gate is open while its reset is asserted, so gated
+registers see the reset too.
+
+There are two modes. In func, scan_en and test_mode are 0. In shift both are 1
+and both clocks run at 10 ns. Every flop except the reset synchronizers' is on
+a scan chain. Clock gates (ICG cells behind a wrapper, with the test enable on
+scan_en or test_mode) gate the lane groups, the drain and the accumulator
+pipelines while their contexts are idle.
+
+Physical plan
+-------------
+
+Size
+~~~~
+
+The first synthesis kept L = 64, the smallest lane count that gives 12,288
+hypotheses. The present netlists hold 37,247 cells in a bank and 44,427 at
+the top, which is 342,403 for the engine and 7.7% over the planned 318,000.
+Placement adds the scan-enable trees and the repair buffers, for 361,789
+placed cells without taps (run placement-1). Scan flops replace plain flops
+one for one, so these counts already hold with scan.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+Every signal pin of the bank is on its north edge, which faces the top's
+spine. The four accumulator macros stand on the south edge in two mirrored
+pairs around a pin channel each: coherent I (MY) and Q (R0), then
+noncoherent A (MY) and B (R0). Their pins are all on one side, so each pair
+faces its channel and Q stands back to back with A. The code macro stands on
+the east edge with the context macro above it, both R0 with their pins facing
+west toward the NCOs and the chip window. The lanes fill the band between the
+macro row and the north edge, the drain runs down toward the coherent pair,
+and the noncoherent stage and the peak detector sit at their own pair.
+
+Every macro edge is flush with a core edge, because a short row beside a
+macro would get no tap. Macros keep a 2 um halo toward the rows. The short
+rows in the pin channels are tapped by their own end caps, which are taps
+too, so every cell there is within 3 um of one. A band of at least 14 um of
+logic is kept between the noncoherent pair and the code macro.
+
+The size follows from the netlist, at 62% of the row area:
+
+======================  ================  ===============================================
+quantity                value             derivation
+======================  ================  ===============================================
+256x128 macro           16.72 x 84.0 um   kit view
+64x256 macro            33.25 x 46.8 um   kit view
+core height             132.03 um         489 rows of 0.27 um hold the code macro under
+                                          the context macro (130.8 um)
+pin channel cells       295 um2           two macros of 138 inputs and 128 outputs, each
+                                          pin with a scan flop and each input with up to
+                                          five BUFx2 of hold padding
+pin channel width       9.67 um           5.66 um of rows at 62% over the macros' 84 um
+                                          and two 2 um halos, on the 0.054 um site grid
+standard cells          6,731 um2         37,247 cells, flops at their scan size, taps
+row area                10,856 um2        6,731 um2 at 62%
+macros and halos        9,890 um2         union of the outlines grown by 2 um
+core width              157.14 um         (10,856 + 9,890) um2 over 132.03 um
+die                     158.22 x 133.11   core and a 0.54 um margin, which keeps rails
+                        um                and straps off the die edge
+======================  ================  ===============================================
+
+The earlier estimate was about 146 by 132 um. The netlist's own area, with
+every flop at its scan twin's size, makes the bank 11 um wider. The core width
+comes from the row area alone, so the channel width moves the macros but not
+the bank's size. The first placement had 18.04 um channels, from a rule of
+14 um rows that the end caps have since made unnecessary. With 9.67 um
+channels the floorplan holds 62.0% of the rows, and placement with its
+repairs 63.3% (placement-2).
+
+The 179 pins share the north edge from 1.0 um to the context macro's
+halo at 122.4 um, one pin for every 0.68 um against an M5 pitch of 0.048 um.
+core_clk is fixed at the middle of that span (61.2 um), so the bank's tree
+starts near its centre.
+
+The hold padding is budgeted in the channels because the macro inputs need
+50 ps of hold at every corner, against about 33 ps of clock-to-output from a
+scan flop at the fast corner. With the macro clock pins about 30 ps early and
+8 ps of hold uncertainty, about 5 ps remain, so the channels keep room for
+buffers wherever the tree's spread takes that away.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The eight banks stand in two rows of four, bank b in column b mod 4. The
+bottom row (banks 0 to 3) is placed R0 and the top row (banks 4 to 7) MX, so
+every bank's pin edge faces the spine between the rows. The spine holds the
+top's logic: the sample intake toward its west end, the report output toward
+its east end, and the AHB slave, queues, scheduler and merge near the middle,
+where the bus comes up the central channel. The three channels between bank
+columns are plain channels for wires and repeaters. A column of 10.8 um west
+of the banks takes the sample pins' wiring and, at its north end, the reserve
+for the later revision.
+
+======================  ================  ===============================================
+quantity                value             derivation
+======================  ================  ===============================================
+channel                 11.12 um          10.8 um set (12 um at most), each bank origin
+                                          snapped to 0.432 um, where the top's M5 tracks
+                                          meet the bank's and the sites line up
+bank pitch              169.34 um         158.22 um bank and 11.12 um channel
+die width               678.46 um         11.66 um west column and margin, four banks,
+                                          three channels, 0.54 um margin
+spine                   30.24 um          about 30 um on the 0.27 um row grid
+die height              297.54 um         two banks, the spine and two 0.54 um margins
+outline                 2.28:1            0.2019 mm2
+rows of the top         28,934 um2        spine, channels and west column, less 1.08 um
+                                          halos around the banks
+top cells               8,439 um2         29.2% of those rows (placement-1)
+======================  ================  ===============================================
+
+The outline follows the bank, so it is 2.28:1 rather than 2:1. A squarer bank
+of the same area (about 147 by 143 um) would give 2:1, at the price of rows
+above the stacked code and context macros.
+
+The busiest cross-section of the spine, just west or east of the centre,
+carries the ports of four banks, about 680 nets at about 170 signal pins a
+bank. M2, M4 and M6 give about 1,870 horizontal tracks across 30 um, so the
+spine starts at under 40% of its tracks.
+
+=============================================  ======  ================================
+ports                                          edge    place
+=============================================  ======  ================================
+smp_valid, smp_i, smp_q                        west    at the spine (y 133.7 to
+                                                       163.9 um), M4 and M6
+rpt_valid, rpt_ready, rpt_data                 east    at the spine, M4 and M6
+hsel to hrdata, core_rst_n, hresetn, scan_en,  south   central channel (x 340.3 to
+test_mode, scan_in, scan_out                           349.3 um), M5 and M7
+core_clk, hclk                                 south   fixed at x = 344.8 and 345.8 um,
+                                                       M5
+=============================================  ======  ================================
+
+Besides the clocks, the south group is 137 pins in the 9 um between the
+halos of banks 1 and 2. At two tracks apart, M5 and M7 give 163 places there.
+
+The reserve in the north-west corner is 10 um wide and 40 um tall (148 row
+pieces). A soft blockage keeps the placer out of it. It holds 8 spare scan
+flops on core_clk, so that the clock tree keeps a leaf there, and 32 spare
+gates (NAND2, NOR2, INV and BUF, 8 of each) with their inputs tied low. The
+later revision moves the sample pins to the west half of the north edge. Its
+new intake registers go into the reserve, and the sample may then take up to
+6 cycles from the pin to the segment buffer, 2 more than the base revision's
+4.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+=====  ===========  ========  ==========================  ======================
+level  signals      clock     supply                      pins
+=====  ===========  ========  ==========================  ======================
+bank   M2 to M6     M4 to M6  M1 and M2 rails, M5 and M6  signals M5, supply M6
+                              straps
+top    M2 to M7     M4 to M7  as the bank in spine and    signals M4 to M7,
+                              channels, M8 and M9 mesh    supply M9
+=====  ===========  ========  ==========================  ======================
+
+M1 carries only the cells' own pins and the rails. The top crosses the banks
+on M7 only, since the banks route up to M6 and M8 and M9 carry power.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's grid has M1 rails doubled on M2, M5 straps every 2.7 um and M6
+straps every 5.4 um over the whole bank, macros included. The M5 straps also
+cross the macros' M4 rails and join them. The M6 straps are the bank's supply
+pins, so the top can reach them from above anywhere. The M5 pitch is tight
+because the bank's share of the drop is only 3.5 mV and rows that end at a
+macro halo are fed from one side.
+
+The top repeats the bank's grid in the spine and channels, and lays an M8
+and M9 mesh of 1.6 um straps, 8 um apart on each net, over the whole die.
+Stacked vias take every M9 strap down to the M6 pins of the bank it crosses.
+The channels' short M6 pieces seldom meet an M9 strap, so their M5 straps
+also climb to every M8 strap that crosses them.
+
+The drops of the two levels add, so the 3% allowed on each rail is split:
+
+=====================  =======  ==============  ====================================
+part                   share    at 0.70 V       path
+=====================  =======  ==============  ====================================
+top                    2.5%     17.5 mV         bumps to the bank pins and the top's
+                                                cells
+bank                   0.5%     3.5 mV          M6 pins to the bank's cells
+=====================  =======  ==============  ====================================
+
+The top is fed from bumps on M9 at a pitch of 50 um or less on each rail. The
+analysis uses 40 um and 16 um pads, with the VSS bumps offset by half a pitch.
+A pad covers two straps of its net, and each bump is modelled as four source
+points on each of them across the pad, not as one point. For the analysis,
+each 256x128 macro counts 3 mW and the context macro 1.5 mW, which is 16.5 mW
+a bank and 132 mW for the engine. The code memory is the accumulators' macro
+and the analysis sets power by macro, so it counts 3 mW and overstates each
+bank by 1.5 mW.
+
+The first placement's estimates exceed both shares. They rest on the default
+activity and on typical-only macro views, and they add the figures above to
+each macro's Liberty power, so they are estimates only. The placement-1
+record gives them and what they leave out.
+
+Clock tree
+~~~~~~~~~~
+
+Each bank builds its own tree from its core_clk pin, through the bank's 102
+clock gates, with the trunk on M5 at twice the normal width and spacing. The
+registers are held within 25 ps of each other. The six macros come off that
+tree and each gets a buffer of its own, hung where its clock pin arrives
+30 ps (within 4 ps) ahead of its interface registers. The macro inputs thereby
+get most of their hold time, and the bank's skew stays inside 60 ps
+(25 ps, the 30 ps advance and its 4 ps).
+
+At the top, core_clk enters at the south edge in the central channel and
+climbs the channel to the middle of the spine (about 150 um). There it
+splits. An H of buffers along the spine takes it to the eight bank clock
+pins, up to 272 um east or west. A hub takes it to a tree over the spine's own
+registers, held to 40 ps of skew. The banks' flops are their own insertion
+later than their clock pins, so a chain of buffers holds the hub back until
+the spine's registers meet the banks' flops. The chain is common to every
+register path, so it costs no skew.
+
+================================  ==========  =======================================
+limit                             value       how we meet it
+================================  ==========  =======================================
+insertion                         640 ps      trunk and H of about 420 um at 0.6
+                                              ps/um of repeated wire is about 250 ps,
+                                              which leaves about 390 ps for the
+                                              bank's tree
+skew within a bank                60 ps       25 ps among registers, macros 30 ps
+                                              early
+skew across the engine            120 ps      the spine's registers balanced to the
+                                              banks' flops through the hub's chain
+top register to bank register     25 ps       assumed by the bank's port budgets
+================================  ==========  =======================================
+
+hclk has a small tree of its own for its 458 flops, in the AHB slave and the
+hclk halves of the queues. It is not balanced against core_clk, since the
+clocks are asynchronous. Neither level has run its clock tree yet, so
+insertion and skew are not measured.
+
+Port budgets
+~~~~~~~~~~~~
+
+All delays count from the clock at the port registers. The sample and
+report ports are registered at their edges, and rpt_ready reaches rpt_valid's
+register through one gate.
+
+=====================  ==================  ==========================================
+top port               budget              what is left inside, after the setup
+                                           uncertainty
+=====================  ==================  ==========================================
+smp_*                  305 ps in           353 ps to the west-edge port registers
+rpt_valid, rpt_data    339 ps out (441     319 ps (217 ps) for clock-to-output and
+                       ps after the ECO)   the wire to the east edge
+rpt_ready              339 ps in (441 ps)  319 ps (217 ps) through one gate
+AHB and hresetn        1.0 ns in and out   1.4 ns of the 2.5 ns hclk period
+core_rst_n             678 ps to the       none, release is synchronized
+                       synchronizers
+scan_in, scan_out      2.0 ns in shift     shift at 10 ns
+=====================  ==================  ==========================================
+
+The bank's own budgets are derived in constraints/acq_bank_func.sdc. Each bank
+input leaves a top register (about 65 ps of clock-to-output at SS), crosses up
+to 300 um of repeated spine wire (about 180 ps on M4 and M5) and meets a clock
+that may differ by 25 ps, which makes 270 ps. Each output crosses the same
+180 ps of wire to a top register with about 25 ps of setup and the same 25 ps
+of skew, which makes 230 ps. That leaves 388 ps from a bank input pin to its
+first register and 428 ps from a register to an output pin, before setup
+and clock-to-output. Every bank input is driven by a BUFx4 and every output
+sees 10 fF.
+
+Scan
+~~~~
+
+Every flop is on a chain, except the 24 flops of the top's six reset
+synchronizers. Each chain stays in one clock domain, because both modes time
+core_clk and hclk as unrelated and a chain that crossed between them would
+have no hold check. A two-flop synchronizer stays whole on a chain and never
+ends one.
+
+========  ======  ========  ========  ==================================================
+chain     level   clock     flops     content
+========  ======  ========  ========  ==================================================
+0, 1      bank    core_clk  4,906     the bank's flops, cut in two by location
+0 to 7    top     core_clk  9,911     bank b's two chains, then 99 top flops nearest
+                                      bank b's scan_out[1]
+8         top     core_clk  9,903     the remaining core_clk flops
+9         top     hclk      458       the AHB slave and the hclk halves of the queues
+========  ======  ========  ========  ==================================================
+
+In shift mode both clocks run at 10 ns, so a load of the longest chain takes
+99 us. scan_en reaches the flops through a buffer tree of at most 24 loads a
+net, built after stitching. The clock gates' test enable is scan_en or
+test_mode, so both hold them open.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the design to LVT cells and takes SLVT only where LVT cannot
+make the clock, and the layout's repairs may swap to SLVT. SLVT must stay at
+25% of the standard cells or less, taps left out. In placement-1 the bank
+has 5.4% SLVT and the top 20.7%, 7.5% over the engine. The top's share comes
+almost all from its setup repair, so it is the level to watch, and
+placement-2 brings the bank to 6.7%.

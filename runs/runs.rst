@@ -1,0 +1,136 @@
+Runs
+====
+
+Every run of the flow so far, newest last. Slacks are setup slacks against the
+678 ps core clock at the SS corner. Synthesis slacks are the fan-out-only view
+(ideal clocks, wires by fan-out, no buffering or sizing). Placement slacks are
+the placed design with placement parasitics and ideal clocks. No run has a
+clock tree yet, so no hold figure exists, and no run has been routed, so no
+DRC count exists. Overflow is the global route's, after its extra passes,
+with the first pass in parentheses. Areas are standard cells only, macros and
+banks left out, unless a die is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 18 9 10 7 13 7 20
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synthesis-count
+     - bank
+     - synthesis, L = 40 to 80
+     - -24 ps (L = 64)
+     - not kept
+     - not timed
+     - none
+     - none
+     - 36,606 cells at L = 64
+   * - synthesis-count
+     - top
+     - synthesis
+     - -141 ps
+     - -101 ns
+     - not timed
+     - none
+     - none
+     - 40,576 cells
+   * - early-1
+     - bank
+     - early sign-off of an earlier placed DEF
+     - none
+     - none
+     - none
+     - none
+     - none
+     - partial verdict, every check that ran passed
+   * - early-1
+     - top
+     - early sign-off of an earlier synthesized netlist
+     - none
+     - none
+     - none
+     - none
+     - none
+     - failed: see below
+   * - bank-operand-register, before
+     - bank
+     - synthesis
+     - -24.2 ps
+     - -705.7 ps
+     - not timed
+     - none
+     - none
+     - 5,817 um2, 36,612 cells
+   * - bank-operand-register, after
+     - bank
+     - synthesis
+     - -24.7 ps
+     - -310.1 ps
+     - not timed
+     - none
+     - none
+     - 5,915 um2, 37,247 cells
+   * - placement-1
+     - top
+     - synthesis of the present top RTL
+     - -156.8 ps
+     - -153.5 ns
+     - not timed
+     - none
+     - none
+     - 6,699 um2, 44,427 cells
+   * - placement-1
+     - bank
+     - placement, global route
+     - +39.4 ps
+     - 0
+     - not timed
+     - 0 (6,673 tracks)
+     - not routed
+     - die 158.22 x 133.11 um, cells 6,868 um2 (63.4% of rows)
+   * - placement-1
+     - top
+     - placement, global route
+     - +5.7 ps
+     - 0
+     - not timed
+     - 0 (22,701 tracks)
+     - not routed
+     - die 678.46 x 297.54 um, cells 8,439 um2 (29.2% of rows)
+   * - placement-2
+     - bank
+     - placement, global route, with 9.67 um pin channels
+     - +40.9 ps
+     - 0
+     - not timed
+     - 0 (5,125 tracks)
+     - not routed
+     - die 158.22 x 133.11 um, cells 6,854 um2 (63.3% of rows)
+
+The records of the runs that decided something are synthesis-count (the lane
+count), bank-operand-register (the noncoherent operand register and the bank's
+local resets) and placement-1 (the first floorplan and placement of both
+levels). placement-2 placed the bank again with pin channels sized from their
+cells, and the placement-1 record compares the two.
+
+early-1 ran the sign-off command's early checks on netlists older than
+placement-1: the bank on a placed DEF from before the operand register, and
+the top on a synthesized netlist from before the present control RTL. The
+bank's taps, constraints and exceptions passed. The top failed three items.
+The banks had only a typical timing view and got the common 5% derate instead
+of 10%. Eight scan_in ports had an input delay in the constraints that no port
+budget of the configuration names. One false path of the functional
+constraints matched no path. The bank now has views at three corners and the
+constraints have changed, so the top must be checked again on the placement-1
+DEF before any of this is taken as current.
+
+Not run at all yet: clock tree, routing, extraction, timing at the fast and
+typical corners, the shift mode's timing in the layout, DRC, LVS, antennas,
+the sign-off power and IR figures, and any run of the later revision.
