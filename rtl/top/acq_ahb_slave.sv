@@ -63,7 +63,7 @@ module acq_ahb_slave (
     if (haddr[11:2] == 10'h020) mapped = 1'b1;
     if (haddr[11:4] == 8'h0C) mapped = 1'b1;
     if (haddr[11:2] == 10'h034) mapped = 1'b1;
-    if (haddr[11:7] == 5'h02) mapped = 1'b1;
+    if (haddr[11:8] == 4'h1) mapped = 1'b1;
   end
 
   assign refused = !word_access | !mapped | !core_running;
