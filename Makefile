@@ -86,3 +86,22 @@ handoff: signoff
 
 clean:
 	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)
+
+# Every landing: lock, design and bench of both levels, the flow at full size
+# as far as it goes, equivalence of its netlists, and the early sign-off on
+# what it placed. scripts/ci_steps runs each step, keeps going, and fails at
+# the end if any step failed.
+CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 8
+CI_FUNCTION ?= lock,design,bench
+.PHONY: ci
+ci:
+	scripts/ci_steps \
+	  "bank function" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/bank-function" \
+	  "top function" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/top-function" \
+	  "bank layout" "$(MAKE) pnr-bank" \
+	  "bank equivalence" "$(MAKE) equiv-bank" \
+	  "bank early" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
+	  "top layout" "$(MAKE) pnr-top" \
+	  "top equivalence" "$(MAKE) equiv-top" \
+	  "top early" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early"
