@@ -105,3 +105,4 @@ ci:
 	  "top layout" "$(MAKE) pnr-top" \
 	  "top equivalence" "$(MAKE) equiv-top" \
 	  "top early" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early"
+include tools/checks.mk
