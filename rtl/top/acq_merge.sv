@@ -1,0 +1,290 @@
+// We take records from the banks in turn, one bank a cycle, and merge each
+// into its search's entry, where the larger peak wins and equal peaks go to
+// the lower bank, then the lower slot. The entry is read in one cycle and
+// written in the next, so a record that follows one of the same search takes
+// the best from the previous write. Once the last record due is in, the entry
+// holds a finished report until the report queue takes it.
+module acq_merge
+  import acq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // bank record ports
+  input  logic [BANKS-1:0]              rec_valid,
+  output logic [BANKS-1:0]              rec_ready,
+  input  logic [BANKS-1:0][4:0]         rec_slot,
+  input  logic [BANKS-1:0][4:0]         rec_search,
+  input  logic [BANKS-1:0][1:0]         rec_tag,
+  input  logic [BANKS-1:0][1:0]         rec_flags,
+  input  logic [BANKS-1:0][31:0]        rec_peak,
+  input  logic [BANKS-1:0][31:0]        rec_noise,
+  input  logic [BANKS-1:0][PHASE_W-1:0] rec_phase,
+
+  // scheduler requests
+  input  logic [SEARCHES-1:0]      merge_load,
+  input  logic [SEARCHES-1:0]      merge_clear,
+  input  logic [SEARCHES-1:0]      epoch_capture,
+  input  logic [SEARCHES-1:0]      overrun_set,
+  input  logic [31:0]              epoch_value,
+  input  logic [SEARCHES-1:0][7:0] member_count,
+  input  logic [SEARCHES-1:0][1:0] generation,
+  input  logic [SEARCHES-1:0]      repeat_search,
+  output logic [SEARCHES-1:0]      merge_busy,
+  output logic [SEARCHES-1:0]      report_sent,
+
+  // report queue
+  output logic         report_valid,
+  input  logic         report_ready,
+  output logic [127:0] report_data
+);
+
+  localparam int KEY_W = 32 + 3 + 5;
+
+  // entries
+  logic [SEARCHES-1:0][7:0]         entry_count;
+  logic [SEARCHES-1:0]              entry_finished;
+  logic [SEARCHES-1:0]              entry_has_best;
+  logic [SEARCHES-1:0][31:0]        entry_peak;
+  logic [SEARCHES-1:0][31:0]        entry_noise;
+  logic [SEARCHES-1:0][PHASE_W-1:0] entry_phase;
+  logic [SEARCHES-1:0][2:0]         entry_bank;
+  logic [SEARCHES-1:0][4:0]         entry_slot;
+  logic [SEARCHES-1:0][1:0]         entry_flags;
+  logic [SEARCHES-1:0][31:0]        entry_epoch;
+  logic [SEARCHES-1:0]              entry_repeat;
+  logic [SEARCHES-1:0]              entry_overrun;
+
+  logic [SEARCHES-1:0] request_hit;
+
+  assign request_hit = merge_load | merge_clear;
+
+  always_comb begin
+    for (int n = 0; n < SEARCHES; n++) begin
+      merge_busy[n] = entry_count[n] != 8'd0 || entry_finished[n];
+    end
+  end
+
+  // record intake, bank by bank
+  logic [2:0] serve_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_bank <= 3'(BANKS - 1);
+      rec_ready <= '0;
+    end else begin
+      serve_bank <= serve_bank + 3'd1;
+      rec_ready <= BANKS'(1) << (serve_bank + 3'd1);
+    end
+  end
+
+  logic               intake_valid;
+  logic [4:0]         intake_search;
+  logic [1:0]         intake_tag;
+  logic [2:0]         intake_bank;
+  logic [4:0]         intake_slot;
+  logic [1:0]         intake_flags;
+  logic [31:0]        intake_peak;
+  logic [31:0]        intake_noise;
+  logic [PHASE_W-1:0] intake_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+    end else begin
+      intake_valid <= rec_valid[serve_bank] && rec_ready[serve_bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    intake_search <= rec_search[serve_bank];
+    intake_tag <= rec_tag[serve_bank];
+    intake_bank <= serve_bank;
+    intake_slot <= rec_slot[serve_bank];
+    intake_flags <= rec_flags[serve_bank];
+    intake_peak <= rec_peak[serve_bank];
+    intake_noise <= rec_noise[serve_bank];
+    intake_phase <= rec_phase[serve_bank];
+  end
+
+  // entry read. A record whose search gets a load or clear in this cycle
+  // read the entry too early, and is dropped.
+  logic               merge_valid;
+  logic               merge_current;
+  logic [4:0]         merge_search;
+  logic [2:0]         merge_bank;
+  logic [4:0]         merge_slot;
+  logic [1:0]         merge_flags;
+  logic [31:0]        merge_peak;
+  logic [31:0]        merge_noise;
+  logic [PHASE_W-1:0] merge_phase;
+  logic [KEY_W-1:0]   read_key;
+  logic               read_has_best;
+  logic [7:0]         read_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= intake_valid && !request_hit[intake_search];
+    end
+  end
+
+  // Bank and slot are stored inverted in the key, so that one unsigned
+  // compare gives the larger peak and then the lower bank and slot.
+  always_ff @(posedge clk) begin
+    merge_current <= intake_tag == generation[intake_search];
+    merge_search <= intake_search;
+    merge_bank <= intake_bank;
+    merge_slot <= intake_slot;
+    merge_flags <= intake_flags;
+    merge_peak <= intake_peak;
+    merge_noise <= intake_noise;
+    merge_phase <= intake_phase;
+    read_key <= {entry_peak[intake_search], ~entry_bank[intake_search], ~entry_slot[intake_search]};
+    read_has_best <= entry_has_best[intake_search];
+    read_count <= entry_count[intake_search];
+  end
+
+  // compare and write
+  logic               last_valid;
+  logic [4:0]         last_search;
+  logic [KEY_W-1:0]   last_key;
+  logic [7:0]         last_count;
+  logic               forward;
+  logic [KEY_W-1:0]   best_key;
+  logic               best_present;
+  logic [7:0]         due_count;
+  logic [KEY_W-1:0]   record_key;
+  logic               accept;
+  logic               better;
+  logic [7:0]         remaining;
+
+  assign forward = last_valid && last_search == merge_search;
+  assign best_key = forward ? last_key : read_key;
+  assign best_present = forward || read_has_best;
+  assign due_count = forward ? last_count : read_count;
+  assign record_key = {merge_peak, ~merge_bank, ~merge_slot};
+  assign accept = merge_valid && merge_current && due_count != 8'd0 && !request_hit[merge_search];
+  assign better = !best_present || record_key > best_key;
+  assign remaining = due_count - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_search <= merge_search;
+    last_key <= better ? record_key : best_key;
+    last_count <= remaining;
+  end
+
+  // report selection, lowest finished search first
+  logic       pick_valid;
+  logic [4:0] pick_search;
+  logic [4:0] lowest_finished;
+  logic [4:0] report_search;
+
+  always_comb begin
+    lowest_finished = 5'd0;
+    for (int n = SEARCHES - 1; n >= 0; n--) begin
+      if (entry_finished[n]) begin
+        lowest_finished = 5'(n);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      report_valid <= 1'b0;
+      report_sent <= '0;
+    end else begin
+      for (int n = 0; n < SEARCHES; n++) begin
+        report_sent[n] <= report_valid && report_ready && report_search == 5'(n);
+      end
+      if (report_valid && report_ready) begin
+        report_valid <= 1'b0;
+      end else if (pick_valid && !report_valid) begin
+        report_valid <= 1'b1;
+      end
+      if (pick_valid && !report_valid) begin
+        pick_valid <= 1'b0;
+      end else if (!pick_valid && !report_valid && entry_finished != '0) begin
+        pick_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pick_valid && !report_valid) begin
+      pick_search <= lowest_finished;
+    end
+    if (pick_valid && !report_valid) begin
+      report_search <= pick_search;
+      report_data[R_EPOCH +: 32] <= entry_epoch[pick_search];
+      report_data[R_NOISE +: 32] <= entry_noise[pick_search];
+      report_data[R_PEAK +: 32] <= entry_peak[pick_search];
+      report_data[R_PHASE +: PHASE_W] <= entry_phase[pick_search];
+      report_data[R_BANK +: 3] <= entry_bank[pick_search];
+      report_data[R_SLOT +: 5] <= entry_slot[pick_search];
+      report_data[R_SEARCH +: 5] <= pick_search;
+      report_data[R_FLAGS +: 6] <= {generation[pick_search], entry_repeat[pick_search],
+                                    entry_flags[pick_search], entry_overrun[pick_search]};
+    end
+  end
+
+  // entry updates: a load or clear from the scheduler comes before a record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+      entry_finished <= '0;
+      entry_has_best <= '0;
+    end else begin
+      for (int n = 0; n < SEARCHES; n++) begin
+        if (merge_load[n]) begin
+          entry_count[n] <= member_count[n];
+          entry_has_best[n] <= 1'b0;
+        end else if (merge_clear[n] && !entry_finished[n]) begin
+          entry_count[n] <= 8'd0;
+          entry_has_best[n] <= 1'b0;
+        end else if (accept && merge_search == 5'(n)) begin
+          entry_count[n] <= remaining;
+          entry_has_best[n] <= 1'b1;
+        end
+        if (accept && merge_search == 5'(n) && remaining == 8'd0) begin
+          entry_finished[n] <= 1'b1;
+        end else if (report_valid && report_ready && report_search == 5'(n)) begin
+          entry_finished[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < SEARCHES; n++) begin
+      if (accept && better && merge_search == 5'(n)) begin
+        entry_peak[n] <= merge_peak;
+        entry_noise[n] <= merge_noise;
+        entry_phase[n] <= merge_phase;
+        entry_bank[n] <= merge_bank;
+        entry_slot[n] <= merge_slot;
+        entry_flags[n] <= merge_flags;
+      end
+      if (merge_load[n]) begin
+        entry_repeat[n] <= repeat_search[n];
+        entry_overrun[n] <= 1'b0;
+      end else if (overrun_set[n]) begin
+        entry_overrun[n] <= 1'b1;
+      end
+      if (epoch_capture[n]) begin
+        entry_epoch[n] <= epoch_value;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// One search table entry: set-up, state, start generation and dwell position
+module acq_search (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register and command port
+  input  logic        setup_write,
+  input  logic [31:0] setup_data,
+  input  logic        command_start,
+  input  logic        command_stop,
+
+  // frame events
+  input  logic        frame_advance,
+  input  logic        apply_pending,
+  input  logic        frame_start,
+  input  logic        merge_busy,
+  input  logic        report_sent,
+
+  // table contents
+  output logic [31:0] setup,
+  output logic [1:0]  state,
+  output logic [1:0]  generation,
+  output logic        start_pending,
+  output logic        coherent_first,
+  output logic        coherent_last,
+  output logic        noncoherent_first,
+  output logic        noncoherent_last,
+  output logic        dwell_under_way,
+
+  // peak merge requests, one cycle each
+  output logic        merge_load,
+  output logic        merge_clear,
+  output logic        epoch_capture
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] RUNNING = 2'd1;
+  localparam logic [1:0] WAITING = 2'd2;
+
+  logic        stop_pending;
+  logic        waited;
+  logic [15:0] coherent_count;
+  logic [7:0]  noncoherent_count;
+
+  logic [15:0] coherent_length;
+  logic [7:0]  noncoherent_length;
+  logic        repeat_search;
+  logic        dwell_last;
+
+  assign coherent_length = setup[15:0];
+  assign noncoherent_length = setup[23:16];
+  assign repeat_search = setup[31];
+
+  // flags of the frame in progress
+  assign coherent_first = coherent_count == 16'd0;
+  assign coherent_last = coherent_count == coherent_length;
+  assign noncoherent_first = noncoherent_count == 8'd0;
+  assign noncoherent_last = noncoherent_count == noncoherent_length;
+  assign dwell_last = coherent_last && noncoherent_last;
+  assign dwell_under_way = state == RUNNING && !dwell_last;
+
+  logic [1:0]  advanced_state;
+  logic [15:0] advanced_coherent;
+  logic [7:0]  advanced_noncoherent;
+  logic        restart;
+  logic        clear_entry;
+  logic [1:0]  next_state;
+  logic [15:0] next_coherent;
+  logic [7:0]  next_noncoherent;
+  logic [1:0]  next_generation;
+  logic        next_start_pending;
+  logic        next_stop_pending;
+
+  always_comb begin
+    // Close the frame just run. A dwell whose report has left the merge has
+    // ended too, even when its last frame is still playing, since every
+    // member's slot is then done.
+    advanced_state = state;
+    advanced_coherent = coherent_count;
+    advanced_noncoherent = noncoherent_count;
+    if (state == RUNNING && dwell_last && (frame_advance || report_sent)) begin
+      advanced_state = repeat_search ? WAITING : IDLE;
+      advanced_coherent = 16'd0;
+      advanced_noncoherent = 8'd0;
+    end else if (state == RUNNING && frame_advance) begin
+      if (coherent_last) begin
+        advanced_coherent = 16'd0;
+        advanced_noncoherent = noncoherent_count + 8'd1;
+      end else begin
+        advanced_coherent = coherent_count + 16'd1;
+      end
+    end
+
+    // pending start or stop
+    restart = 1'b0;
+    clear_entry = 1'b0;
+    next_state = advanced_state;
+    next_coherent = advanced_coherent;
+    next_noncoherent = advanced_noncoherent;
+    next_generation = generation;
+    next_start_pending = start_pending;
+    next_stop_pending = stop_pending;
+
+    // A search whose dwell has ended keeps its merge entry until its report
+    // has left, so we hold a start until then to avoid losing the report. A
+    // repeating search waits at least one frame, even when its report is out
+    // before the next latch, so that rounds are always a frame apart.
+    if (apply_pending && stop_pending) begin
+      next_state = IDLE;
+      next_stop_pending = 1'b0;
+      clear_entry = advanced_state == RUNNING;
+    end else if (apply_pending && start_pending && (advanced_state == RUNNING || !merge_busy)) begin
+      restart = 1'b1;
+      next_start_pending = 1'b0;
+    end else if (frame_start && advanced_state == WAITING && waited && !start_pending && !merge_busy) begin
+      restart = 1'b1;
+    end
+    if (restart) begin
+      next_state = RUNNING;
+      next_coherent = 16'd0;
+      next_noncoherent = 8'd0;
+      next_generation = generation + 2'd1;
+    end
+
+    // this cycle's command waits for the next latch
+    if (command_start) begin
+      next_start_pending = 1'b1;
+      next_stop_pending = 1'b0;
+    end
+    if (command_stop) begin
+      next_start_pending = 1'b0;
+      next_stop_pending = next_state != IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup <= '0;
+      state <= IDLE;
+      generation <= 2'd0;
+      start_pending <= 1'b0;
+      stop_pending <= 1'b0;
+      waited <= 1'b0;
+      coherent_count <= 16'd0;
+      noncoherent_count <= 8'd0;
+      merge_load <= 1'b0;
+      merge_clear <= 1'b0;
+      epoch_capture <= 1'b0;
+    end else begin
+      if (setup_write) begin
+        setup <= setup_data;
+      end
+      state <= next_state;
+      generation <= next_generation;
+      start_pending <= next_start_pending;
+      stop_pending <= next_stop_pending;
+      if (frame_start) begin
+        waited <= next_state == WAITING;
+      end
+      coherent_count <= next_coherent;
+      noncoherent_count <= next_noncoherent;
+      merge_load <= restart;
+      merge_clear <= clear_entry;
+      epoch_capture <= frame_start && next_state == RUNNING && next_coherent == 16'd0 && next_noncoherent == 8'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,169 @@
+// Slot control for the banks, looked up one slot at a time after each latch.
+// Two lookups run per cycle, banks 0 to 3 on the lower lane and 4 to 7 on
+// the upper one. Each reads the context table in one cycle and the search's
+// frame state in the next, so slot s of every bank is written between 3 and
+// 6 cycles after the latch plus 24s and then holds for the rest of the slot.
+module acq_slot_control
+  import acq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic frame_latch,
+
+  // context table
+  input  logic [BANKS-1:0][SLOTS-1:0][4:0] context_search,
+  input  logic [BANKS-1:0][SLOTS-1:0]      context_member,
+
+  // search state of the frame
+  input  logic [SEARCHES-1:0]      search_run,
+  input  logic [SEARCHES-1:0]      search_accumulate,
+  input  logic [SEARCHES-1:0]      coherent_first,
+  input  logic [SEARCHES-1:0]      coherent_last,
+  input  logic [SEARCHES-1:0]      noncoherent_first,
+  input  logic [SEARCHES-1:0]      noncoherent_last,
+  input  logic [SEARCHES-1:0][2:0] coherent_shift,
+  input  logic [SEARCHES-1:0][3:0] noncoherent_shift,
+  input  logic [SEARCHES-1:0][1:0] generation,
+
+  // bank slot control ports
+  output logic [BANKS-1:0]      ld_run,
+  output logic [BANKS-1:0]      ld_acc,
+  output logic [BANKS-1:0]      ld_coh_first,
+  output logic [BANKS-1:0]      ld_coh_last,
+  output logic [BANKS-1:0]      ld_nc_first,
+  output logic [BANKS-1:0]      ld_nc_last,
+  output logic [BANKS-1:0][2:0] ld_coh_shift,
+  output logic [BANKS-1:0][4:0] ld_nc_shift,
+  output logic [BANKS-1:0][4:0] ld_search,
+  output logic [BANKS-1:0][1:0] ld_tag
+);
+
+  localparam int PAIRS = BANKS / 2;
+
+  // The set-up holds a 4-bit noncoherent shift, so the port's top bit is tied.
+  logic [BANKS-1:0][3:0] nc_shift;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      ld_nc_shift[b] = {1'b0, nc_shift[b]};
+    end
+  end
+
+  // slot sequencer
+  logic       sequence_active;
+  logic [4:0] sequence_phase;
+  logic [4:0] sequence_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_active <= 1'b0;
+      sequence_phase <= 5'd0;
+      sequence_slot <= 5'd0;
+    end else if (frame_latch) begin
+      sequence_active <= 1'b1;
+      sequence_phase <= 5'd0;
+      sequence_slot <= 5'd0;
+    end else if (sequence_active) begin
+      if (sequence_phase == 5'(SEGMENT - 1)) begin
+        sequence_phase <= 5'd0;
+        sequence_slot <= sequence_slot + 5'd1;
+        if (sequence_slot == 5'(SLOTS - 1)) begin
+          sequence_active <= 1'b0;
+        end
+      end else begin
+        sequence_phase <= sequence_phase + 5'd1;
+      end
+    end
+  end
+
+  // context read
+  logic                    read_enable;
+  logic [1:0]              read_pair;
+  logic                    lookup_valid;
+  logic [1:0]              lookup_pair;
+  logic [4:0]              lower_search;
+  logic [4:0]              upper_search;
+  logic                    lower_member;
+  logic                    upper_member;
+
+  assign read_enable = sequence_active && sequence_phase < 5'(PAIRS);
+  assign read_pair = sequence_phase[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= read_enable;
+    end
+  end
+
+  // We pick the slot by compare, so that no read runs past the 24 entries.
+  logic [4:0] lower_read_search;
+  logic [4:0] upper_read_search;
+  logic       lower_read_member;
+  logic       upper_read_member;
+
+  always_comb begin
+    lower_read_search = '0;
+    upper_read_search = '0;
+    lower_read_member = 1'b0;
+    upper_read_member = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (sequence_slot == 5'(slot)) begin
+        lower_read_search = context_search[{1'b0, read_pair}][slot];
+        upper_read_search = context_search[{1'b1, read_pair}][slot];
+        lower_read_member = context_member[{1'b0, read_pair}][slot];
+        upper_read_member = context_member[{1'b1, read_pair}][slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      lookup_pair <= read_pair;
+      lower_search <= lower_read_search;
+      upper_search <= upper_read_search;
+      lower_member <= lower_read_member;
+      upper_member <= upper_read_member;
+    end
+  end
+
+  // search state read and port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_run <= '0;
+      ld_acc <= '0;
+      ld_coh_first <= '0;
+      ld_coh_last <= '0;
+      ld_nc_first <= '0;
+      ld_nc_last <= '0;
+      ld_coh_shift <= '0;
+      nc_shift <= '0;
+      ld_search <= '0;
+      ld_tag <= '0;
+    end else if (lookup_valid) begin
+      ld_run[{1'b0, lookup_pair}] <= lower_member && search_run[lower_search];
+      ld_acc[{1'b0, lookup_pair}] <= lower_member && search_accumulate[lower_search];
+      ld_coh_first[{1'b0, lookup_pair}] <= coherent_first[lower_search];
+      ld_coh_last[{1'b0, lookup_pair}] <= coherent_last[lower_search];
+      ld_nc_first[{1'b0, lookup_pair}] <= noncoherent_first[lower_search];
+      ld_nc_last[{1'b0, lookup_pair}] <= noncoherent_last[lower_search];
+      ld_coh_shift[{1'b0, lookup_pair}] <= coherent_shift[lower_search];
+      nc_shift[{1'b0, lookup_pair}] <= noncoherent_shift[lower_search];
+      ld_search[{1'b0, lookup_pair}] <= lower_search;
+      ld_tag[{1'b0, lookup_pair}] <= generation[lower_search];
+
+      ld_run[{1'b1, lookup_pair}] <= upper_member && search_run[upper_search];
+      ld_acc[{1'b1, lookup_pair}] <= upper_member && search_accumulate[upper_search];
+      ld_coh_first[{1'b1, lookup_pair}] <= coherent_first[upper_search];
+      ld_coh_last[{1'b1, lookup_pair}] <= coherent_last[upper_search];
+      ld_nc_first[{1'b1, lookup_pair}] <= noncoherent_first[upper_search];
+      ld_nc_last[{1'b1, lookup_pair}] <= noncoherent_last[upper_search];
+      ld_coh_shift[{1'b1, lookup_pair}] <= coherent_shift[upper_search];
+      nc_shift[{1'b1, lookup_pair}] <= noncoherent_shift[upper_search];
+      ld_search[{1'b1, lookup_pair}] <= upper_search;
+      ld_tag[{1'b1, lookup_pair}] <= generation[upper_search];
+    end
+  end
+
+endmodule
