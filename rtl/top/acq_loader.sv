@@ -57,9 +57,17 @@ module acq_loader
     end
   end
 
+  // Local reset copy for the sequence and the slice fields. ld_valid keeps
+  // the port reset, so no beat leaves after the core reset reaches us.
+  (* keep *) logic sequence_rst_n;
+
+  always_ff @(posedge clk) begin
+    sequence_rst_n <= rst_n;
+  end
+
   // beat sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequence_rst_n) begin
       busy <= 1'b0;
       sending <= 1'b0;
       word_b <= 1'b0;
@@ -112,13 +120,21 @@ module acq_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        ld_valid[b] <= beat_issue && target_bank == 3'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sequence_rst_n) begin
       ld_code <= '0;
       ld_commit <= '0;
       ld_addr <= '0;
       ld_index <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        ld_valid[b] <= beat_issue && target_bank == 3'(b);
         if (payload_load[b]) begin
           ld_code[b] <= target_code;
           ld_commit[b] <= beat_last;

@@ -1,9 +1,12 @@
 // We take records from the banks in turn, one bank a cycle, and merge each
 // into its search's entry, where the larger peak wins and equal peaks go to
-// the lower bank, then the lower slot. The entry is read in one cycle and
-// written in the next, so a record that follows one of the same search takes
-// the best from the previous write. Once the last record due is in, the entry
-// holds a finished report until the report queue takes it.
+// the lower bank, then the lower slot. Each bank's record is registered beside
+// the merge, and the bank is selected as the entry is read. The record is
+// compared in the next cycle and the winner written a cycle after the
+// compare, so a record that follows one of the same search takes the best from
+// the compare before it or, one cycle further back, from the pending write.
+// Once the last record due is in, the entry holds a finished report until the
+// report queue takes it.
 module acq_merge
   import acq_pkg::*;
 (
@@ -65,6 +68,17 @@ module acq_merge
     end
   end
 
+  // Local reset copies, a cycle behind the port. The bank rotation stays on
+  // the port reset, since it runs freely and must restart in a fixed cycle
+  // after the reset, and it takes no record once the reset has reached us.
+  (* keep *) logic intake_rst_n;
+  (* keep *) logic entry_rst_n;
+
+  always_ff @(posedge clk) begin
+    intake_rst_n <= rst_n;
+    entry_rst_n <= rst_n;
+  end
+
   // record intake, bank by bank
   logic [2:0] serve_bank;
 
@@ -78,6 +92,38 @@ module acq_merge
     end
   end
 
+  // Every bank's record outputs are registered here each cycle, so the far
+  // bank pins see a single flop and the bank select works on local copies.
+  // The served bank's record is selected straight into the entry read.
+  logic [BANKS-1:0]              port_taken;
+  logic [2:0]                    port_bank;
+  logic [BANKS-1:0][4:0]         port_search;
+  logic [BANKS-1:0][1:0]         port_tag;
+  logic [BANKS-1:0][4:0]         port_slot;
+  logic [BANKS-1:0][1:0]         port_flags;
+  logic [BANKS-1:0][31:0]        port_peak;
+  logic [BANKS-1:0][31:0]        port_noise;
+  logic [BANKS-1:0][PHASE_W-1:0] port_phase;
+
+  always_ff @(posedge clk) begin
+    if (!intake_rst_n) begin
+      port_taken <= '0;
+    end else begin
+      port_taken <= rec_valid & rec_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_bank <= serve_bank;
+    port_search <= rec_search;
+    port_tag <= rec_tag;
+    port_slot <= rec_slot;
+    port_flags <= rec_flags;
+    port_peak <= rec_peak;
+    port_noise <= rec_noise;
+    port_phase <= rec_phase;
+  end
+
   logic               intake_valid;
   logic [4:0]         intake_search;
   logic [1:0]         intake_tag;
@@ -88,27 +134,20 @@ module acq_merge
   logic [31:0]        intake_noise;
   logic [PHASE_W-1:0] intake_phase;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      intake_valid <= 1'b0;
-    end else begin
-      intake_valid <= rec_valid[serve_bank] && rec_ready[serve_bank];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    intake_search <= rec_search[serve_bank];
-    intake_tag <= rec_tag[serve_bank];
-    intake_bank <= serve_bank;
-    intake_slot <= rec_slot[serve_bank];
-    intake_flags <= rec_flags[serve_bank];
-    intake_peak <= rec_peak[serve_bank];
-    intake_noise <= rec_noise[serve_bank];
-    intake_phase <= rec_phase[serve_bank];
-  end
+  assign intake_valid = port_taken[port_bank];
+  assign intake_search = port_search[port_bank];
+  assign intake_tag = port_tag[port_bank];
+  assign intake_bank = port_bank;
+  assign intake_slot = port_slot[port_bank];
+  assign intake_flags = port_flags[port_bank];
+  assign intake_peak = port_peak[port_bank];
+  assign intake_noise = port_noise[port_bank];
+  assign intake_phase = port_phase[port_bank];
 
   // entry read. A record whose search gets a load or clear in this cycle
-  // read the entry too early, and is dropped.
+  // read the entry too early, and is dropped. The peak of a record compared
+  // in the last cycle is not in the entry yet, so its key is taken from the
+  // pending write.
   logic               merge_valid;
   logic               merge_current;
   logic [4:0]         merge_search;
@@ -121,9 +160,22 @@ module acq_merge
   logic [KEY_W-1:0]   read_key;
   logic               read_has_best;
   logic [7:0]         read_count;
+  logic               follow;
+
+  logic               update_valid;
+  logic               update_better;
+  logic [4:0]         update_search;
+  logic [KEY_W-1:0]   update_key;
+  logic [7:0]         update_count;
+  logic [2:0]         update_bank;
+  logic [4:0]         update_slot;
+  logic [1:0]         update_flags;
+  logic [31:0]        update_peak;
+  logic [31:0]        update_noise;
+  logic [PHASE_W-1:0] update_phase;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       merge_valid <= 1'b0;
     end else begin
       merge_valid <= intake_valid && !request_hit[intake_search];
@@ -134,6 +186,7 @@ module acq_merge
   // compare gives the larger peak and then the lower bank and slot.
   always_ff @(posedge clk) begin
     merge_current <= intake_tag == generation[intake_search];
+    follow <= intake_search == merge_search;
     merge_search <= intake_search;
     merge_bank <= intake_bank;
     merge_slot <= intake_slot;
@@ -141,46 +194,59 @@ module acq_merge
     merge_peak <= intake_peak;
     merge_noise <= intake_noise;
     merge_phase <= intake_phase;
-    read_key <= {entry_peak[intake_search], ~entry_bank[intake_search], ~entry_slot[intake_search]};
+    if (update_valid && update_search == intake_search) begin
+      read_key <= update_key;
+    end else begin
+      read_key <= {entry_peak[intake_search], ~entry_bank[intake_search], ~entry_slot[intake_search]};
+    end
     read_has_best <= entry_has_best[intake_search];
     read_count <= entry_count[intake_search];
   end
 
-  // compare and write
-  logic               last_valid;
-  logic [4:0]         last_search;
-  logic [KEY_W-1:0]   last_key;
-  logic [7:0]         last_count;
+  // Compare, with the result of the previous compare forwarded. Whether the
+  // record follows one of its own search (follow) is known a cycle ahead, and
+  // the record is compared with both keys before the choice.
   logic               forward;
   logic [KEY_W-1:0]   best_key;
   logic               best_present;
   logic [7:0]         due_count;
   logic [KEY_W-1:0]   record_key;
+  logic               above_read;
+  logic               above_update;
   logic               accept;
   logic               better;
   logic [7:0]         remaining;
 
-  assign forward = last_valid && last_search == merge_search;
-  assign best_key = forward ? last_key : read_key;
+  assign forward = update_valid && follow;
+  assign best_key = forward ? update_key : read_key;
   assign best_present = forward || read_has_best;
-  assign due_count = forward ? last_count : read_count;
+  assign due_count = forward ? update_count : read_count;
   assign record_key = {merge_peak, ~merge_bank, ~merge_slot};
+  assign above_read = record_key > read_key;
+  assign above_update = record_key > update_key;
   assign accept = merge_valid && merge_current && due_count != 8'd0 && !request_hit[merge_search];
-  assign better = !best_present || record_key > best_key;
+  assign better = !best_present || (forward ? above_update : above_read);
   assign remaining = due_count - 8'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
+    if (!intake_rst_n) begin
+      update_valid <= 1'b0;
     end else begin
-      last_valid <= accept;
+      update_valid <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_search <= merge_search;
-    last_key <= better ? record_key : best_key;
-    last_count <= remaining;
+    update_better <= better;
+    update_search <= merge_search;
+    update_key <= better ? record_key : best_key;
+    update_count <= remaining;
+    update_bank <= merge_bank;
+    update_slot <= merge_slot;
+    update_flags <= merge_flags;
+    update_peak <= merge_peak;
+    update_noise <= merge_noise;
+    update_phase <= merge_phase;
   end
 
   // report selection, lowest finished search first
@@ -199,7 +265,7 @@ module acq_merge
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       pick_valid <= 1'b0;
       report_valid <= 1'b0;
       report_sent <= '0;
@@ -238,9 +304,10 @@ module acq_merge
     end
   end
 
-  // entry updates: a load or clear from the scheduler comes before a record
+  // Entry counts: a load or clear from the scheduler comes before a record.
+  // The count moves in the cycle of the compare, the best record a cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!entry_rst_n) begin
       entry_count <= '0;
       entry_finished <= '0;
       entry_has_best <= '0;
@@ -267,13 +334,13 @@ module acq_merge
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < SEARCHES; n++) begin
-      if (accept && better && merge_search == 5'(n)) begin
-        entry_peak[n] <= merge_peak;
-        entry_noise[n] <= merge_noise;
-        entry_phase[n] <= merge_phase;
-        entry_bank[n] <= merge_bank;
-        entry_slot[n] <= merge_slot;
-        entry_flags[n] <= merge_flags;
+      if (update_valid && update_better && update_search == 5'(n)) begin
+        entry_peak[n] <= update_peak;
+        entry_noise[n] <= update_noise;
+        entry_phase[n] <= update_phase;
+        entry_bank[n] <= update_bank;
+        entry_slot[n] <= update_slot;
+        entry_flags[n] <= update_flags;
       end
       if (merge_load[n]) begin
         entry_repeat[n] <= repeat_search[n];

@@ -28,13 +28,21 @@ module acq_report_out (
   logic                  hold_valid;
   logic                  load_valid;
 
+  // Local reset copy for the queue. rpt_valid and rpt_data keep the port
+  // reset, since the pin's reset window is counted to them.
+  (* keep *) logic queue_rst_n;
+
+  always_ff @(posedge clk) begin
+    queue_rst_n <= rst_n;
+  end
+
   // queue
   assign push = report_valid & report_ready;
   assign pop = !rpt_valid & (count != '0);
   assign count_next = count + {{INDEX_BITS{1'b0}}, push} - {{INDEX_BITS{1'b0}}, pop};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_rst_n) begin
       write_index <= '0;
       read_index <= '0;
       count <= '0;

@@ -40,6 +40,18 @@ module acq_sample_intake
   logic                     segment_end;
   logic                     frame_start;
 
+  // Local reset copies, one for the segment and frame logic and one per bank
+  // beside the distribution registers. The port registers and the bank sample
+  // strobes keep the port reset. The copies therefore release with nothing
+  // to count, and no bank sees a sample after the core reset reaches us.
+  (* keep *) logic segment_rst_n;
+  (* keep *) logic [BANKS-1:0] distribution_rst_n;
+
+  always_ff @(posedge clk) begin
+    segment_rst_n <= rst_n;
+    distribution_rst_n <= {BANKS{rst_n}};
+  end
+
   // port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +71,7 @@ module acq_sample_intake
 
   // sample position in the segment
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!segment_rst_n) begin
       position <= '0;
       position_first <= 1'b1;
       position_last <= 1'b0;
@@ -76,7 +88,7 @@ module acq_sample_intake
 
   // cycles until a segment may start the next frame
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!segment_rst_n) begin
       frame_wait <= '0;
       frame_open <= 1'b1;
     end else if (frame_start) begin
@@ -91,7 +103,7 @@ module acq_sample_intake
   // The epoch is taken from the count at the segment's first sample, which
   // keeps the count's incrementer off the epoch registers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!segment_rst_n) begin
       sample_count <= '0;
       segment_epoch <= '0;
       frame_epoch <= '0;
@@ -117,13 +129,19 @@ module acq_sample_intake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_valid <= '0;
-      bank_i <= '0;
-      bank_q <= '0;
-      bank_last <= '0;
-      bank_start <= '0;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_valid[bank] <= port_valid;
+      bank_valid <= {BANKS{port_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!distribution_rst_n[bank]) begin
+        bank_i[bank] <= '0;
+        bank_q[bank] <= '0;
+        bank_last[bank] <= 1'b0;
+        bank_start[bank] <= 1'b0;
+      end else begin
         bank_i[bank] <= port_i;
         bank_q[bank] <= port_q;
         bank_last[bank] <= segment_end;

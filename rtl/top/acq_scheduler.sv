@@ -65,58 +65,93 @@ module acq_scheduler
   localparam int HOLD_COUNT = FRAME_LEAD + WRITEBACK_DONE;
   localparam int FRAME_END_COUNT = FRAME_LEAD + FRAME_CYCLES;
 
-  logic       frame_event;
+  // Local reset copies, a cycle behind the port. The slave's queues stay on
+  // the port reset, so no command or reply passes in the extra cycle.
+  (* keep *) logic       frame_rst_n;
+  (* keep *) logic       command_rst_n;
+  (* keep *) logic       table_rst_n;
+  (* keep *) logic [3:0] search_rst_n;
+
+  always_ff @(posedge clk) begin
+    frame_rst_n <= rst_n;
+    command_rst_n <= rst_n;
+    table_rst_n <= rst_n;
+    search_rst_n <= {4{rst_n}};
+  end
+
+  // Local copies of the latch, a cycle late: latch_seen for the frame count
+  // and idle state, and one for each group of eight searches. The count
+  // reads 1 in the cycle after the latch (frame_age), as if it had restarted
+  // at the latch itself.
+  (* keep *) logic       latch_seen;
+  (* keep *) logic [3:0] search_frame;
   logic       drop_event;
   logic [9:0] frame_count;
+  logic [9:0] frame_age;
   logic       engine_idle;
+  logic       engine_idle_next;
   logic       idle_event;
-  logic       frame_advance;
-  logic       apply_pending;
+  logic       idle_due;
+  logic [3:0] search_advance;
+  logic [3:0] search_apply;
   logic       frame_running;
   logic [4:0] previous_frame_left;
   logic       context_hold;
 
+  assign frame_age = latch_seen ? 10'd1 : frame_count;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_event <= 1'b0;
+    if (!frame_rst_n) begin
+      latch_seen <= 1'b0;
+      search_frame <= '0;
+      search_advance <= '0;
+      search_apply <= '1;
       drop_event <= 1'b0;
       frame_count <= '1;
       previous_frame_left <= 5'd0;
       engine_idle <= 1'b1;
       epoch_value <= '0;
     end else begin
-      frame_event <= frame_latch;
+      latch_seen <= frame_latch;
+      search_frame <= {4{frame_latch}};
+      search_advance <= {4{!engine_idle_next && (frame_latch || idle_due)}};
+      search_apply <= {4{frame_latch || engine_idle_next}};
       drop_event <= segment_dropped;
-      if (frame_latch) begin
-        frame_count <= 10'd1;
+      if (latch_seen) begin
+        frame_count <= 10'd2;
         epoch_value <= frame_epoch;
       end else if (frame_count != '1) begin
         frame_count <= frame_count + 10'd1;
       end
-      if (frame_latch && frame_count < 10'(FRAME_END_COUNT)) begin
+      if (latch_seen && frame_count < 10'(FRAME_END_COUNT)) begin
         previous_frame_left <= 5'(FRAME_END_COUNT - 1 - int'(frame_count));
       end else if (previous_frame_left != 5'd0) begin
         previous_frame_left <= previous_frame_left - 5'd1;
       end
-      if (frame_event) begin
-        engine_idle <= 1'b0;
-      end else if (idle_event) begin
-        engine_idle <= 1'b1;
-      end
+      engine_idle <= engine_idle_next;
     end
   end
 
   // The advance closes the frame just run, at the next latch or when the
-  // engine goes idle, whichever comes first.
-  assign idle_event = frame_count == 10'(IDLE_COUNT) && !engine_idle;
-  assign frame_advance = (frame_event || idle_event) && !engine_idle;
-  assign apply_pending = frame_event || engine_idle;
+  // engine goes idle, whichever comes first. A start or stop is applied at
+  // a latch, or at once while the engine is idle. Both go to the search
+  // table from registers, set a cycle ahead: idle_due is an idle event in
+  // the next cycle.
+  assign idle_event = frame_age == 10'(IDLE_COUNT) && !engine_idle;
+  assign idle_due = !latch_seen && frame_count == 10'(IDLE_COUNT - 1);
+  assign engine_idle_next = !latch_seen && (idle_event || engine_idle);
 
   // A latch comes up to 20 cycles before the previous frame has ended, so
-  // we count that frame's last cycles apart for the STATUS bit.
-  assign frame_running = (frame_count >= 10'(FRAME_LEAD) && frame_count < 10'(FRAME_END_COUNT))
-                         || previous_frame_left != 5'd0;
-  assign context_hold = frame_latch || frame_count < 10'(HOLD_COUNT);
+  // we count that frame's last cycles apart for the STATUS bit. In the cycle
+  // after the latch they are not loaded yet, but the count register still
+  // holds the old frame's count plus one, which gives the same answer.
+  assign frame_running = (frame_age >= 10'(FRAME_LEAD) && frame_age < 10'(FRAME_END_COUNT))
+                         || previous_frame_left != 5'd0
+                         || (latch_seen && frame_count < 10'(FRAME_END_COUNT));
+
+  // The loader holds in the latch cycle itself, before our copies have seen
+  // the latch, so the latch reaches the hold directly.
+  assign context_hold = frame_latch || frame_age < 10'(HOLD_COUNT);
 
   // command sequencer
   typedef enum logic [2:0] {
@@ -205,8 +240,6 @@ module acq_scheduler
   // context table
   logic [BANKS-1:0][SLOTS-1:0][4:0] context_search;
   logic [BANKS-1:0][SLOTS-1:0]      context_member;
-  logic [4:0]                       present_search;
-  logic                             present_member;
   logic [4:0]                       staged_search;
   logic                             staged_member;
   logic                             load_accepted;
@@ -225,9 +258,20 @@ module acq_scheduler
   logic staged_free;
 
   assign setup_allowed = search_state[search_index] == IDLE && !start_pending[search_index];
-  assign start_allowed = member_count[command_search] != 8'd0;
-  assign present_free = !present_member || (search_state[present_search] == IDLE && !start_pending[present_search]);
-  assign staged_free = !staged_member || (search_state[staged_search] == IDLE && !start_pending[staged_search]);
+  // The context's present and staged searches come as registered one-hot
+  // decodes (present_hit, staged_hit), which are empty for a non-member.
+  logic [SEARCHES-1:0] present_hit;
+  logic [SEARCHES-1:0] staged_hit;
+  logic [SEARCHES-1:0] search_busy;
+
+  always_comb begin
+    for (int n = 0; n < SEARCHES; n++) begin
+      search_busy[n] = search_state[n] != IDLE || start_pending[n];
+    end
+  end
+
+  assign present_free = (present_hit & search_busy) == '0;
+  assign staged_free = (staged_hit & search_busy) == '0;
   assign load_accepted = present_free && staged_free;
 
   logic apply_write;
@@ -309,7 +353,7 @@ module acq_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!command_rst_n) begin
       phase <= COMMAND_TAKE;
       cmd_ready <= 1'b0;
       reply_valid <= 1'b0;
@@ -322,11 +366,14 @@ module acq_scheduler
     end
   end
 
+  // A start's member count is read as the command is taken. Only a context
+  // load writes the counts, and it does so before the next command is taken.
   always_ff @(posedge clk) begin
     if (command_take) begin
       command_write <= cmd_write;
       command_offset <= cmd_offset;
       command_data <= cmd_wdata;
+      start_allowed <= member_count[cmd_wdata[4:0]] != 8'd0;
     end
   end
 
@@ -366,7 +413,7 @@ module acq_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!command_rst_n) begin
       reply_data <= '0;
     end else if (phase == COMMAND_READ) begin
       if (read_table) begin
@@ -381,7 +428,7 @@ module acq_scheduler
 
   // staging registers and flags
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!command_rst_n) begin
       context_a <= '0;
       context_b <= '0;
       code_word <= '0;
@@ -410,34 +457,55 @@ module acq_scheduler
     end
   end
 
-  // context table and member counts
-  logic [4:0] table_search;
-  logic       table_member;
+  // Context table. A context load looks up the context's present search in
+  // two steps: the slot's column of every bank when the command is taken,
+  // then the bank in the apply cycle. Nothing writes the table in between.
+  logic [BANKS-1:0][4:0] column_search;
+  logic [BANKS-1:0]      column_member;
 
-  always_comb begin
-    table_search = '0;
-    table_member = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (load_slot == 5'(slot)) begin
-        table_search = context_search[load_bank][slot];
-        table_member = context_member[load_bank][slot];
+  always_ff @(posedge clk) begin
+    if (command_take) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        column_search[bank] <= '0;
+        column_member[bank] <= 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (cmd_wdata[4:0] == 5'(slot)) begin
+            column_search[bank] <= context_search[bank][slot];
+            column_member[bank] <= context_member[bank][slot];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (apply_write && is_context_load) begin
-      present_search <= table_search;
-      present_member <= table_member;
+    for (int n = 0; n < SEARCHES; n++) begin
+      if (apply_write && is_context_load) begin
+        present_hit[n] <= column_member[load_bank] && column_search[load_bank] == 5'(n);
+      end
+      staged_hit[n] <= staged_member && staged_search == 5'(n);
+    end
+  end
+
+  // The table and the member counts are written in the cycle after the
+  // check. The searches that the load touches are idle with no start
+  // pending, so no start reads their counts in that cycle.
+  logic table_write;
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= table_update;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!table_rst_n) begin
       context_search <= '0;
       context_member <= '0;
       member_count <= '0;
-    end else if (table_update) begin
+    end else if (table_write) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (load_slot == 5'(slot)) begin
           context_search[load_bank][slot] <= staged_search;
@@ -445,9 +513,7 @@ module acq_scheduler
         end
       end
       for (int n = 0; n < SEARCHES; n++) begin
-        member_count[n] <= member_count[n]
-                           + 8'(staged_member && staged_search == 5'(n))
-                           - 8'(present_member && present_search == 5'(n));
+        member_count[n] <= member_count[n] + 8'(staged_hit[n]) - 8'(present_hit[n]);
       end
     end
   end
@@ -456,14 +522,14 @@ module acq_scheduler
   for (genvar n = 0; n < SEARCHES; n++) begin : g_search
     acq_search u_search (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (search_rst_n[n / 8]),
       .setup_write       (setup_write[n]),
       .setup_data        (command_data),
       .command_start     (start_command[n]),
       .command_stop      (stop_command[n]),
-      .frame_advance     (frame_advance),
-      .apply_pending     (apply_pending),
-      .frame_start       (frame_event),
+      .frame_advance     (search_advance[n / 8]),
+      .apply_pending     (search_apply[n / 8]),
+      .frame_start       (search_frame[n / 8]),
       .merge_busy        (merge_busy[n]),
       .report_sent       (report_sent[n]),
       .setup             (search_setup[n]),
@@ -484,7 +550,7 @@ module acq_scheduler
   // Drops are taken one cycle late, in step with the latch, so that a drop
   // just after a latch sees that frame's search state.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!frame_rst_n) begin
       overrun_set <= '0;
     end else begin
       overrun_set <= drop_event ? dwell_under_way : '0;

@@ -51,22 +51,42 @@ module acq_search (
   assign noncoherent_length = setup[23:16];
   assign repeat_search = setup[31];
 
-  // flags of the frame in progress
-  assign coherent_first = coherent_count == 16'd0;
-  assign coherent_last = coherent_count == coherent_length;
-  assign noncoherent_first = noncoherent_count == 8'd0;
-  assign noncoherent_last = noncoherent_count == noncoherent_length;
+  // Flags of the frame in progress. The last flags are registers, set a
+  // cycle ahead from the value each count takes next, so that no compare
+  // with the lengths lies on the way to the state and the merge requests.
+  logic coherent_zero;
+  logic noncoherent_zero;
+  logic coherent_step_last;
+  logic noncoherent_step_last;
+
+  assign coherent_zero = coherent_count == 16'd0;
+  assign noncoherent_zero = noncoherent_count == 8'd0;
+  assign coherent_step_last = coherent_count + 16'd1 == coherent_length;
+  assign noncoherent_step_last = noncoherent_count + 8'd1 == noncoherent_length;
+
+  assign coherent_first = coherent_zero;
+  assign noncoherent_first = noncoherent_zero;
   assign dwell_last = coherent_last && noncoherent_last;
   assign dwell_under_way = state == RUNNING && !dwell_last;
 
+  // Each count is cleared, stepped or held. The flags of the next count
+  // (zero and last) follow the same choice beside it.
   logic [1:0]  advanced_state;
   logic [15:0] advanced_coherent;
   logic [7:0]  advanced_noncoherent;
+  logic        advanced_coherent_zero;
+  logic        advanced_noncoherent_zero;
+  logic        advanced_coherent_last;
+  logic        advanced_noncoherent_last;
   logic        restart;
   logic        clear_entry;
   logic [1:0]  next_state;
   logic [15:0] next_coherent;
   logic [7:0]  next_noncoherent;
+  logic        next_coherent_zero;
+  logic        next_noncoherent_zero;
+  logic        next_coherent_last;
+  logic        next_noncoherent_last;
   logic [1:0]  next_generation;
   logic        next_start_pending;
   logic        next_stop_pending;
@@ -78,16 +98,30 @@ module acq_search (
     advanced_state = state;
     advanced_coherent = coherent_count;
     advanced_noncoherent = noncoherent_count;
+    advanced_coherent_zero = coherent_zero;
+    advanced_noncoherent_zero = noncoherent_zero;
+    advanced_coherent_last = coherent_last;
+    advanced_noncoherent_last = noncoherent_last;
     if (state == RUNNING && dwell_last && (frame_advance || report_sent)) begin
       advanced_state = repeat_search ? WAITING : IDLE;
       advanced_coherent = 16'd0;
       advanced_noncoherent = 8'd0;
+      advanced_coherent_zero = 1'b1;
+      advanced_noncoherent_zero = 1'b1;
+      advanced_coherent_last = coherent_length == 16'd0;
+      advanced_noncoherent_last = noncoherent_length == 8'd0;
     end else if (state == RUNNING && frame_advance) begin
       if (coherent_last) begin
         advanced_coherent = 16'd0;
         advanced_noncoherent = noncoherent_count + 8'd1;
+        advanced_coherent_zero = 1'b1;
+        advanced_noncoherent_zero = &noncoherent_count;
+        advanced_coherent_last = coherent_length == 16'd0;
+        advanced_noncoherent_last = noncoherent_step_last;
       end else begin
         advanced_coherent = coherent_count + 16'd1;
+        advanced_coherent_zero = &coherent_count;
+        advanced_coherent_last = coherent_step_last;
       end
     end
 
@@ -97,6 +131,10 @@ module acq_search (
     next_state = advanced_state;
     next_coherent = advanced_coherent;
     next_noncoherent = advanced_noncoherent;
+    next_coherent_zero = advanced_coherent_zero;
+    next_noncoherent_zero = advanced_noncoherent_zero;
+    next_coherent_last = advanced_coherent_last;
+    next_noncoherent_last = advanced_noncoherent_last;
     next_generation = generation;
     next_start_pending = start_pending;
     next_stop_pending = stop_pending;
@@ -119,7 +157,19 @@ module acq_search (
       next_state = RUNNING;
       next_coherent = 16'd0;
       next_noncoherent = 8'd0;
+      next_coherent_zero = 1'b1;
+      next_noncoherent_zero = 1'b1;
+      next_coherent_last = coherent_length == 16'd0;
+      next_noncoherent_last = noncoherent_length == 8'd0;
       next_generation = generation + 2'd1;
+    end
+
+    // The set-up is written only while the search is idle with no start
+    // pending, when both counts hold, so the last flags then compare the
+    // held counts with the new lengths.
+    if (setup_write) begin
+      next_coherent_last = coherent_count == setup_data[15:0];
+      next_noncoherent_last = noncoherent_count == setup_data[23:16];
     end
 
     // this cycle's command waits for the next latch
@@ -143,6 +193,8 @@ module acq_search (
       waited <= 1'b0;
       coherent_count <= 16'd0;
       noncoherent_count <= 8'd0;
+      coherent_last <= 1'b1;
+      noncoherent_last <= 1'b1;
       merge_load <= 1'b0;
       merge_clear <= 1'b0;
       epoch_capture <= 1'b0;
@@ -159,9 +211,11 @@ module acq_search (
       end
       coherent_count <= next_coherent;
       noncoherent_count <= next_noncoherent;
+      coherent_last <= next_coherent_last;
+      noncoherent_last <= next_noncoherent_last;
       merge_load <= restart;
       merge_clear <= clear_entry;
-      epoch_capture <= frame_start && next_state == RUNNING && next_coherent == 16'd0 && next_noncoherent == 8'd0;
+      epoch_capture <= frame_start && next_state == RUNNING && next_coherent_zero && next_noncoherent_zero;
     end
   end
 

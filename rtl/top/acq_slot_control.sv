@@ -3,6 +3,8 @@
 // the upper one. Each reads the context table in one cycle and the search's
 // frame state in the next, so slot s of every bank is written between 3 and
 // 6 cycles after the latch plus 24s and then holds for the rest of the slot.
+// The sequencer starts from a local copy of the latch, a cycle late, and
+// rests at slot 0 between frames, so its first lookup keeps that timing.
 module acq_slot_control
   import acq_pkg::*;
 (
@@ -49,26 +51,46 @@ module acq_slot_control
     end
   end
 
-  // slot sequencer
+  // local copies of the reset and the latch
+  (* keep *) logic sequence_rst_n;
+  (* keep *) logic lookup_rst_n;
+  (* keep *) logic latch_seen;
+
+  always_ff @(posedge clk) begin
+    sequence_rst_n <= rst_n;
+    lookup_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sequence_rst_n) begin
+      latch_seen <= 1'b0;
+    end else begin
+      latch_seen <= frame_latch;
+    end
+  end
+
+  // Slot sequencer. A latch comes at least a frame after the one before, by
+  // when the sequence has ended or ends in the latch cycle, back at slot 0.
   logic       sequence_active;
+  logic       sequence_run;
   logic [4:0] sequence_phase;
   logic [4:0] sequence_slot;
 
+  assign sequence_run = sequence_active || latch_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequence_rst_n) begin
       sequence_active <= 1'b0;
       sequence_phase <= 5'd0;
       sequence_slot <= 5'd0;
-    end else if (frame_latch) begin
+    end else if (sequence_run) begin
       sequence_active <= 1'b1;
-      sequence_phase <= 5'd0;
-      sequence_slot <= 5'd0;
-    end else if (sequence_active) begin
       if (sequence_phase == 5'(SEGMENT - 1)) begin
         sequence_phase <= 5'd0;
         sequence_slot <= sequence_slot + 5'd1;
         if (sequence_slot == 5'(SLOTS - 1)) begin
           sequence_active <= 1'b0;
+          sequence_slot <= 5'd0;
         end
       end else begin
         sequence_phase <= sequence_phase + 5'd1;
@@ -86,11 +108,11 @@ module acq_slot_control
   logic                    lower_member;
   logic                    upper_member;
 
-  assign read_enable = sequence_active && sequence_phase < 5'(PAIRS);
+  assign read_enable = sequence_run && sequence_phase < 5'(PAIRS);
   assign read_pair = sequence_phase[1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lookup_rst_n) begin
       lookup_valid <= 1'b0;
     end else begin
       lookup_valid <= read_enable;
@@ -128,11 +150,22 @@ module acq_slot_control
     end
   end
 
-  // search state read and port registers
+  // Search state read and port registers. ld_run and ld_acc keep the port
+  // reset, so no context starts a slot after the core reset reaches us.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_run <= '0;
       ld_acc <= '0;
+    end else if (lookup_valid) begin
+      ld_run[{1'b0, lookup_pair}] <= lower_member && search_run[lower_search];
+      ld_acc[{1'b0, lookup_pair}] <= lower_member && search_accumulate[lower_search];
+      ld_run[{1'b1, lookup_pair}] <= upper_member && search_run[upper_search];
+      ld_acc[{1'b1, lookup_pair}] <= upper_member && search_accumulate[upper_search];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lookup_rst_n) begin
       ld_coh_first <= '0;
       ld_coh_last <= '0;
       ld_nc_first <= '0;
@@ -142,8 +175,6 @@ module acq_slot_control
       ld_search <= '0;
       ld_tag <= '0;
     end else if (lookup_valid) begin
-      ld_run[{1'b0, lookup_pair}] <= lower_member && search_run[lower_search];
-      ld_acc[{1'b0, lookup_pair}] <= lower_member && search_accumulate[lower_search];
       ld_coh_first[{1'b0, lookup_pair}] <= coherent_first[lower_search];
       ld_coh_last[{1'b0, lookup_pair}] <= coherent_last[lower_search];
       ld_nc_first[{1'b0, lookup_pair}] <= noncoherent_first[lower_search];
@@ -153,8 +184,6 @@ module acq_slot_control
       ld_search[{1'b0, lookup_pair}] <= lower_search;
       ld_tag[{1'b0, lookup_pair}] <= generation[lower_search];
 
-      ld_run[{1'b1, lookup_pair}] <= upper_member && search_run[upper_search];
-      ld_acc[{1'b1, lookup_pair}] <= upper_member && search_accumulate[upper_search];
       ld_coh_first[{1'b1, lookup_pair}] <= coherent_first[upper_search];
       ld_coh_last[{1'b1, lookup_pair}] <= coherent_last[upper_search];
       ld_nc_first[{1'b1, lookup_pair}] <= noncoherent_first[upper_search];
