@@ -24,6 +24,7 @@ TOP_SYNTH := $(BUILD)/acq_top/synth
 
 include tools/tools.mk
 -include tools/pnr.mk
+include tools/checks.mk
 
 # The layout flow may name the bank's slow Liberty view (BANK_SLOW_LIB) and the
 # target that writes it (BANK_VIEWS). The top is then synthesized against it,
@@ -87,22 +88,22 @@ handoff: signoff
 clean:
 	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)
 
-# Every landing: lock, design and bench of both levels, the flow at full size
-# as far as it goes, equivalence of its netlists, and the early sign-off on
-# what it placed. scripts/ci_steps runs each step, keeps going, and fails at
-# the end if any step failed.
+# Every landing: lock, design, bench and mutants, the flow at full size
+# through routing at both levels, equivalence of the synthesized netlists, the
+# early sign-off on what was placed, and the project's reset and scan checks.
+# scripts/ci_steps runs each step, keeps going, and fails at the end if any
+# step failed.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 8
-CI_FUNCTION ?= lock,design,bench
 .PHONY: ci
 ci:
 	scripts/ci_steps \
-	  "bank function" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/bank-function" \
-	  "top function" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/top-function" \
-	  "bank layout" "$(MAKE) pnr-bank" \
+	  "bank function" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bank-function" \
+	  "top function" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/top-function" \
+	  "bank layout" "$(MAKE) pnr-bank PNR_THREADS=$(CI_JOBS)" \
 	  "bank equivalence" "$(MAKE) equiv-bank" \
 	  "bank early" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
-	  "top layout" "$(MAKE) pnr-top" \
+	  "top layout" "$(MAKE) pnr-top pnr-top-routed PNR_THREADS=$(CI_JOBS)" \
 	  "top equivalence" "$(MAKE) equiv-top" \
-	  "top early" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early"
-include tools/checks.mk
+	  "top early" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
+	  "reset and scan checks" "$(MAKE) check-reset-x check-scan"
