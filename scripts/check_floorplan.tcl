@@ -133,7 +133,8 @@ proc trace_chain {entry_net} {
 
 # Macro row, pins, rows and taps of the bank
 proc check_bank {} {
-  global bank_macros macro_halo min_tap_row target_utilization signal_layers supply_pin_layer
+  global bank_macros macro_halo target_utilization signal_layers supply_pin_layer
+  global channel_flop hold_buffer hold_buffers_per_input channel_density
   global pin_edge scan_chains scan_enable_fanout stage die_y1 block
   lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
@@ -180,9 +181,19 @@ proc check_bank {} {
   expect {near([lindex $macro(context) 3], $core_y1, 0.048)} "macro context is flush with the north edge"
   expect {[lindex $macro(coh_i) 2] < [lindex $macro(coh_q) 0] && [lindex $macro(coh_q) 2] <= [lindex $macro(nc_a) 0] + 0.001 && [lindex $macro(nc_a) 2] < [lindex $macro(nc_b) 0] && [lindex $macro(nc_b) 2] < [lindex $macro(code) 0]} \
     "macros run coh_i, coh_q, nc_a, nc_b, code from west to east"
+
+  # channels sized for the interface flops and hold buffers of two macros
+  set accumulator_master [lindex [dict get $bank_macros coh_i] 1]
+  lassign [master_size $channel_flop] width height
+  set flop_area [expr {$width * $height}]
+  lassign [master_size $hold_buffer] width height
+  set buffer_area [expr {$width * $height}]
+  set cells [expr {2 * ([macro_pin_count $accumulator_master INPUT] * ($flop_area + $hold_buffers_per_input * $buffer_area) \
+    + [macro_pin_count $accumulator_master OUTPUT] * $flop_area)}]
+  set needed [expr {$cells / ($channel_density * ([lindex $macro(coh_i) 3] - [lindex $macro(coh_i) 1])) + 2 * $macro_halo}]
   foreach {west east} {coh_i coh_q nc_a nc_b} {
     set channel [expr {[lindex $macro($east) 0] - [lindex $macro($west) 2]}]
-    expect {$channel >= $min_tap_row + 2 * $macro_halo} [format "pin channel %s-%s is %.2f um, %.2f at least for tapped rows" $west $east $channel [expr {$min_tap_row + 2 * $macro_halo}]]
+    expect {$channel >= $needed - 0.001 && $channel <= $needed + 1.0} [format "pin channel %s-%s is %.2f um, %.2f needed for pins and hold buffers" $west $east $channel $needed]
   }
 
   # rows and cells keep out of the halos
@@ -202,13 +213,31 @@ proc check_bank {} {
     }
   }
   expect {$intruders == 0} "no row enters a macro halo of $macro_halo um ($intruders do)"
-  set short 0
-  foreach row [$block getRows] {
-    if {[microns [[$row getBBox] dx]] < $min_tap_row - 0.06} {
-      incr short
+
+  # every row piece, the short ones in the channels too, holds a tap
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match "TAPCELL*" [[$inst getMaster] getName]]} {
+      dict lappend taps [[$inst getBBox] yMin] [lindex [inst_center $inst] 0]
     }
   }
-  expect {$short == 0} "every row is long enough for a tap ($short are shorter than $min_tap_row um)"
+  set untapped 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set found 0
+    if {[dict exists $taps [$box yMin]]} {
+      foreach x [dict get $taps [$box yMin]] {
+        if {$x > [$box xMin] && $x < [$box xMax]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      incr untapped
+    }
+  }
+  expect {$untapped == 0} "every row piece holds a tap ($untapped do not)"
 
   # pins
   set misplaced {}

@@ -14,8 +14,7 @@ foreach {role spec} $bank_macros {
 }
 
 # Each pin channel holds the interface registers of the two macros that face
-# it, and the hold buffers on their inputs. Its rows must still be long
-# enough to get a tap.
+# it, and the hold buffers on their inputs
 set accumulator_master [lindex [dict get $bank_macros coh_i] 1]
 set inputs [macro_pin_count $accumulator_master INPUT]
 set outputs [macro_pin_count $accumulator_master OUTPUT]
@@ -23,7 +22,7 @@ set flop_area [lib_cell_area $channel_flop]
 set buffer_area [lib_cell_area $hold_buffer]
 set channel_cells [expr {2 * ($inputs * ($flop_area + $hold_buffers_per_input * $buffer_area) + $outputs * $flop_area)}]
 set channel_rows [expr {$channel_cells / ($channel_density * $height(coh_i))}]
-set channel [snap_up [expr {max($channel_rows, $min_tap_row) + 2 * $macro_halo}] 0.054]
+set channel [snap_up [expr {$channel_rows + 2 * $macro_halo}] 0.054]
 puts [format "channel: %d inputs and %d outputs a macro, %.0f um2 of cells, %.2f um of rows, %.3f um wide" \
   $inputs $outputs $channel_cells $channel_rows $channel]
 
@@ -56,11 +55,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [snap_up [expr {($needed + $blocked) / $core_height}] 0.054]
 }
 
-# The logic beside the code macro must keep rows long enough for taps
+# keep a band of logic between the noncoherent pair and the code macro
 set logic_gap [expr {$core_width - $width(code) - $accumulator_end}]
-if {$logic_gap < $min_tap_row + 2 * $macro_halo} {
-  set core_width [snap_up [expr {$accumulator_end + $width(code) + $min_tap_row + 2 * $macro_halo}] 0.054]
-  puts "warning: core widened to $core_width um to keep the rows beside the code macro"
+if {$logic_gap < $min_logic_band + 2 * $macro_halo} {
+  set core_width [snap_up [expr {$accumulator_end + $width(code) + $min_logic_band + 2 * $macro_halo}] 0.054]
+  puts "warning: core widened to $core_width um to keep the band beside the code macro"
 }
 puts [format "core: %.3f x %.3f um, %.0f um2 of cells with scan and taps, %.0f um2 blocked by macros and halos" \
   $core_width $core_height [expr {$cell_area + $taps * $tap_area}] $blocked]

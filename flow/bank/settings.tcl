@@ -9,9 +9,6 @@ set core_margin 0.54
 set macro_halo 2.0
 set tap_distance 25.0
 
-# shortest row piece kept beside a macro, so that every piece gets a tap
-set min_tap_row 14.0
-
 # macros: instance pattern, master, orientation
 set bank_macros {
   coh_i   {u_coh_i_mem[./]u_macro$   fakeram_256x128 MY}
@@ -22,11 +19,21 @@ set bank_macros {
   context {u_context_mem[./]u_macro$ fakeram7_64x256 R0}
 }
 
-# pin channels between facing accumulator macros
+# Pin channels between facing accumulator macros. A channel serves two
+# macros of 138 inputs and 128 outputs. Every pin gets its interface flop
+# (SDFHx1, 0.365 um2) and every input up to five hold buffers (BUFx2,
+# 0.073 um2 each), which makes 2 * (138 * 0.729 + 128 * 0.365) = 295 um2.
+# At 62% on the macros' 84 um of height that is 5.66 um of rows, and with a
+# 2 um halo on each side the channel is 9.67 um wide on the site grid. Rows
+# this short still get taps, because every row end gets an end cap that is
+# itself a tap, so each cell in a channel row is within 3 um of one.
 set channel_density 0.62
 set hold_buffers_per_input 5
 set channel_flop SDFHx1_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
+
+# narrowest band of logic kept between the noncoherent pair and the code macro
+set min_logic_band 14.0
 
 # pins
 set pin_edge north
@@ -41,6 +48,43 @@ set clock_layers M4-M6
 # placement
 set place_density 0.70
 
+# Clock tree. The trunk is estimated and routed on M5, which has 19 ohm/um
+# against the 51 that the kit assumes for clock wires. Skew is held under
+# half the bank's 60 ps, because the memories take up another 30 ps below. SLVT
+# buffers take the insertion from about 230 to 195 ps at the slow corner,
+# and with it the share of derate in the skew that scan hold pays for.
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_slew 55
+set trunk_levels 3
+
+# The memory inputs need 50 ps of hold, and a scan flop gives about 33 ps
+# from clock to output at the fast corner, so the memories' clock pins run
+# ahead of their interface registers. Each gets a buffer of its own, of
+# one of these sizes, which also serve to trim the lead.
+set memory_clock_pin clk
+set memory_clock_lead 30.0
+set memory_clock_tolerance 3.0
+set memory_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set memory_clock_radius 40.0
+
+# The shift mode is timed beside the functional one from the tree on,
+# because only it times the paths from scan_in, which need hold buffers
+set timed_modes {shift constraints/acq_bank_shift.sdc}
+
+# Repairs after the tree. Hold keeps 5 ps because the flat timing of the
+# top reads a bank's hold a few ps worse than the bank alone. Routed wires
+# that leave less than routed_hold_floor get a small repair of their own.
+set setup_margin 5.0
+set hold_margin 5.0
+set routed_hold_floor 2.0
+
+# fill of each flavor, fillers only, since decap added after routing can
+# break spacing to wires
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # power grid
 set supply_volts 0.70
 set ir_drop_limit_pct 0.5
@@ -50,5 +94,7 @@ set macro_watts {fakeram_256x128 0.003 fakeram7_64x256 0.0015}
 set scan_enable_port scan_en
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_fanout 24
+set test_enable_pin SE
+set test_enable_fanout 8
 set scan_chains 2
 set scan_exclude {}

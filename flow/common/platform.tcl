@@ -32,20 +32,29 @@ proc read_platform_lefs {} {
 
 # Every cell family of each flavor at one corner, then the memories.
 # The memories have a typical view only, which the constraints derate.
-proc read_platform_liberty {corner} {
+# With several corners in the session, each library is read for its own.
+proc read_platform_liberty {corner {session_corner ""}} {
   global lib_dir cell_flavors corner_tags flavor_names memory_masters
   set tag [dict get $corner_tags $corner]
+  set files {}
   foreach flavor $cell_flavors {
     set vt [dict get $flavor_names $flavor]
     foreach family {AO INVBUF OA SIMPLE} {
-      set file [lindex [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*] 0]
-      read_liberty $file
+      lappend files [lindex [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*] 0]
     }
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib*] 0]
+    lappend files [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib*] 0]
   }
   foreach master $memory_masters {
-    read_liberty $lib_dir/$master.lib
+    lappend files $lib_dir/$master.lib
   }
+  foreach file $files {
+    if {$session_corner eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $session_corner $file
+    }
+  }
+  return $files
 }
 
 proc set_platform_rc {} {

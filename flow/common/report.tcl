@@ -24,13 +24,21 @@ proc report_timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Share of each threshold flavor among standard cells, taps left out
+# Worst setup and hold slack of each scene (corner, or mode and corner)
+proc report_scene_slacks {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "slack (%s) %s: setup %.1f, hold %.1f" $label $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+}
+
+# Share of each threshold flavor among standard cells, taps and fill left out
 proc report_vt_mix {} {
   set counts {}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match "TAPCELL*" $name]} {
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(\w+)$} $name -> flavor]} {

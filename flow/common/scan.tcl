@@ -280,6 +280,43 @@ proc curve_order {flops} {
   return $ordered
 }
 
+# Flops along the curve group by group, a group being the flops behind one
+# clock gate (or behind none), and the groups in the order of their centres.
+# Neighbours on a chain then mostly share their gate and the tree below it,
+# so their clock paths differ little and scan hold needs less padding.
+proc clock_group_order {flops} {
+  set groups {}
+  foreach flop $flops {
+    set driver [driver_iterm [[$flop findITerm CLK] getNet]]
+    set gate ""
+    if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+      set gate [[$driver getInst] getName]
+    }
+    dict lappend groups $gate $flop
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set span [expr {max([$die dx], [$die dy])}]
+  set side 65536
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [inst_center $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set gx [expr {min($side - 1, int(($sum_x / [llength $members] - [$die xMin]) / $span * $side))}]
+    set gy [expr {min($side - 1, int(($sum_y / [llength $members] - [$die yMin]) / $span * $side))}]
+    lappend keyed [list [hilbert_index $side $gx $gy] $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[curve_order [dict get $groups [lindex $entry 1]]]
+  }
+  return $ordered
+}
+
 # Units of a chain: a lone register, or a synchronizer pair that stays
 # together in first-then-second order.
 proc chain_units {ordered pairs} {
@@ -453,10 +490,67 @@ proc report_chain {index entry run exit} {
   puts [format "scan: chain %d  %-14s %6d flops  %-14s first %s last %s" $index $entry [llength $run] $exit $first $last]
 }
 
+# Nets that drive the clock gates' test enables, behind any buffers. Case
+# analysis holds them constant in every mode, so the repairs never buffer
+# them, while sign-off still holds their slew to the limit.
+proc test_enable_nets {pin_name} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+        break
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Takes out a tree that build_buffer_tree made, its sinks back on the root net
+proc remove_buffer_tree {net prefix} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach buffer $buffers {
+    set branch [[$buffer findITerm Y] getNet]
+    $buffer setDoNotTouch 0
+    $branch setDoNotTouch 0
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isInputSignal] && ![string match ${prefix}_* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set branch [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
+  return [llength $buffers]
+}
+
 # Buffer tree for a high-fanout net such as scan_en: the sinks are cut into
 # compact groups along the curve, each behind a buffer at its centre, level
 # by level until the root drives no more than fanout loads. The buffers are
-# kept from later repairs, which would otherwise strip them.
+# kept from later repairs, which would otherwise strip them. A net never
+# shares its buffer's name, which a Verilog reader refuses.
 proc build_buffer_tree {net master_name fanout prefix} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -489,7 +583,7 @@ proc build_buffer_tree {net master_name fanout prefix} {
       set members [lrange $keyed [expr {$group * [llength $keyed] / $groups}] [expr {($group + 1) * [llength $keyed] / $groups - 1}]]
       set name ${prefix}_${level}_$group
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach member $members {
@@ -509,7 +603,7 @@ proc build_buffer_tree {net master_name fanout prefix} {
     incr level
   }
   foreach name $names {
-    set_dont_touch [list [get_cells $name] [get_nets $name]]
+    set_dont_touch [list [get_cells $name] [get_nets ${name}_net]]
   }
   puts "tree: [$net getName] buffered by $created ${master_name} in $level levels, at most $fanout loads each"
   return $created
