@@ -4,9 +4,8 @@ Runs
 Every run of the flow so far, newest last. Slacks are setup slacks against the
 678 ps core clock at the SS corner. Synthesis slacks are the fan-out-only view
 (ideal clocks, wires by fan-out, no buffering or sizing). Placement slacks are
-the placed design with placement parasitics and ideal clocks. No run has a
-clock tree yet, so no hold figure exists, and no run has been routed, so no
-DRC count exists. Overflow is the global route's, after its extra passes,
+the placed design with placement parasitics and ideal clocks. Routed slacks and hold are the sign-off command's, on extracted parasitics
+with propagated clocks. Overflow is the global route's, after its extra passes,
 with the first pass in parentheses. Areas are standard cells only, macros and
 banks left out, unless a die is named.
 
@@ -113,6 +112,24 @@ banks left out, unless a die is named.
      - 0 (5,125 tracks)
      - not routed
      - die 158.22 x 133.11 um, cells 6,854 um2 (63.3% of rows)
+   * - route-1
+     - bank
+     - GDS, layout sign-off groups
+     - +19.3 ps
+     - 0
+     - +5.2 ps (FF)
+     - 0
+     - 0
+     - die 158.22 x 133.11 um, cells 6,972 um2 (65.1% of rows)
+   * - route-1
+     - top
+     - GDS, timing sign-off groups
+     - +17.9 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 678.46 x 297.54 um, 55,452 cells
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -131,6 +148,8 @@ constraints matched no path. The bank now has views at three corners and the
 constraints have changed, so the top must be checked again on the placement-1
 DEF before any of this is taken as current.
 
-Not run at all yet: clock tree, routing, extraction, timing at the fast and
-typical corners, the shift mode's timing in the layout, DRC, LVS, antennas,
-the sign-off power and IR figures, and any run of the later revision.
+route-1 took both levels through clock trees, routing, fill and the GDS
+merge, and ran the sign-off command's layout and timing groups on them (record
+route-1). Not run yet: a whole sign-off run of either level (the function and
+logic groups with gate-level simulation, equivalence of the routed netlists
+and crossings), the top's layout groups, and any run of the later revision.

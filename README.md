@@ -7,38 +7,37 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top after its first placement (run placement-1)](runs/placement-1-top.png)
+![acq_top after routing (run route-1)](runs/route-1-top.png)
 
 ## Targets and results
 
-Nothing is signed off yet. The flow stops at placement, so every slack below
-is taken with ideal clocks and placement parasitics. The runs are described
-in `runs/runs.rst`.
+Nothing is signed off yet. Both levels are routed to GDS, and the sign-off
+command has judged the bank's layout and timing groups and the top's timing
+groups (run route-1). No whole sign-off run has been made at either level.
+The runs are described in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +40.9 ps, top +5.7 ps | placement-2 (bank), placement-1 (top) |
-| fabric clock | 2.5 ns | +954 ps | placement-1 |
-| hold at SS and FF | 8 ps uncertainty | not measured yet | |
-| clock insertion | 640 ps | not measured yet | |
-| clock skew | 60 ps in a bank, 120 ps across | not measured yet | |
-| port budgets | smp 305 ps, rpt 339 ps, AHB 1.0 ns | met inside each clock's worst slack | placement-1 |
-| SLVT share | 25% of cells | bank 6.7%, top 20.7% | placement-2, placement-1 |
-| static IR drop, bank | 0.5% per rail | 1.23% VDD, 0.92% VSS (estimate) | placement-1 |
-| static IR drop, top | 2.5% per rail | 3.41% VDD, 5.85% VSS (estimate) | placement-1 |
-| bank utilization | 62% of row area at the start | 62.0% floorplan, 63.3% placed | placement-2 |
-| outline | about 2:1 | 678.46 x 297.54 um, 2.28:1 | placement-1 |
-| plain channels between banks | 12 um | 11.12 um | placement-1 |
-| cells | about 318,000 | 342,403 synthesized, 361,789 placed | placement-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +19.3 ps, top +17.9 ps setup slack | route-1 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | bank +5.2 ps, top +6.1 ps | route-1 |
+| fabric clock | 2.5 ns | met (top timing groups passed) | route-1 |
+| clock insertion | 640 ps | bank 163 ps; top 337 to 475 ps at its sinks, bank registers about 190 ps later | route-1 |
+| clock skew | 60 ps in a bank, 120 ps across | bank 26 ps; across the engine not measured on routed data | route-1 |
+| port budgets at the port registers | 5% of the period or 30 ps | bank 10.6 ps; top sample registers 35.1 ps against 33.9 ps (pending) | route-1 |
+| SLVT share | 25% of cells | bank 3.3%, top 15.1% | route-1 |
+| static IR drop, bank | 0.5% per rail | 0.34% | route-1 (sign-off) |
+| static IR drop, top | 2.5% per rail | 1.20% VSS (layout tool estimate) | route-1 |
+| router DRC, LVS | clean | bank clean (DRC, LVS); top router 0 violations | route-1 |
+| bank utilization | 62% of row area at the start | 62.0% floorplan, 65.1% final | route-1 |
+| outline | about 2:1 | 678.46 x 297.54 um (2.28:1); bank 158.22 x 133.11 um | route-1 |
+| cells | about 318,000 | 8 x 37,247 + 48,211 synthesized = 346,187 | synthesis after the timing fixes |
 | hypotheses in real time | 12,288 | 12,288 | testbench, workload run |
-| sample pin to segment buffer | 6 cycles (4 in the base) | not measured yet | |
-| netlist equal to RTL | proved | bank proved, top only on an earlier netlist | bank-operand-register |
-| testbench | every run passes | 7 of 12 pass | latest run of the 12 tests on the RTL |
-| DRC, LVS, antennas | clean | not measured yet | |
+| sample pin to segment buffer | 6 cycles (4 in the base) | 4 cycles by design, not measured at gate level | |
+| netlist equal to RTL | proved | both synthesized netlists proved; routed netlists not yet | equivalence after the timing fixes |
+| testbench and mutants | every run passes, 26 of 30 and 14 of 20 | 12 of 12 runs pass; mutants 27 of 30 and 15 of 20 | sign-off function groups |
 
-The drop figures are estimates at the default activity, on macro views that
-are typical only, and they count each macro at its Liberty power plus the
-specification's figure (see the placement-1 record).
+The IR and power figures rest on macro views that are typical only, and are
+estimates.
 
 ## Building and testing
 
@@ -51,11 +50,13 @@ steps each one runs. Everything is written under `build/`.
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes the bank, then the top against the slow view of the placed bank |
-| `make pnr-bank`, `make pnr-top` | floorplan, power grid, scan, placement, floorplan check, picture and drop estimate of a level |
+| `make pnr-bank` | the bank from floorplan to GDS: power grid, scan, placement, clock tree, routing, fill, GDS merge, views for the top, floorplan check, clock report, picture |
+| `make pnr-top`, `make pnr-top-routed` | the top through placement with its checks, then clock trunk, routing, fill and GDS |
+| `make own-checks` | the project's own checks: four-state reset simulation, scan shift through every chain, flat timing across the hierarchy |
 | `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
 | `make equiv-bank`, `make equiv-top` | proves each synthesized netlist equal to the RTL |
 | `make early` | the sign-off command's early checks on the placed designs |
-| `make ci` | what CI runs: the sign-off command's lock, design and bench checks, the flow as far as it goes, equivalence and the early checks |
+| `make ci` | what CI runs (`.ci/run` calls it): the sign-off command's lock, design, bench and mutant checks, the flow through routing at both levels, equivalence, the early checks and the reset and scan checks |
 | `make signoff` | rebuilds every level and runs the sign-off command on each |
 | `make handoff` | collects the LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` (the GDS is not collected yet) |
 
@@ -69,17 +70,14 @@ steps each one runs. Everything is written under `build/`.
 
 ## Open
 
-- No clock tree, routing, GDS or sign-off run exists yet at either level, and
-  the later revision (sample pins on the north edge, 441 ps report budget)
-  has not started.
-- The static drop estimates exceed both shares. The analysis still has to
-  count each macro at the specification's figure alone, use the workload's
-  activity, and explain why the top's VSS grid gets fewer feed points.
-- The failing testbench runs each fail first on a STATE read answered with
-  ERROR, because the AHB slave's address decoder leaves 0x180 to 0x1FF out
-  of the map.
-- The top's worst path (+5.7 ps) is a 13-gate compare in the search table,
-  too little margin for the clock tree and routed wires.
-- The outline is 2.28:1, and the engine holds 7.7% more cells than planned.
-- `signoff/pending` and `tb/pending` do not exist yet, so no miss is listed
-  there.
+- No whole sign-off run exists at either level, and the later revision
+  (sample pins on the north edge, 441 ps report budget) has not started.
+- The top's electrical and clocks groups fail on unbuffered spare-flop scan
+  enables, 27 ports without a port buffer and 1.2 ps of sample-port skew
+  (signoff/pending).
+- The bank is 158 um wide at 62% utilization, so the top is 2.28:1, not
+  about 630 x 300 um.
+- The skew across the engine and flat timing on the routed databases are not
+  measured yet (scripts/flat_timing.tcl is ready).
+- CI does not yet fail on a router DRC marker or negative slack in the
+  flow's own reports; it relies on the early sign-off and the stage logs.
