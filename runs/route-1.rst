@@ -54,37 +54,54 @@ only moved row area into the logic band. At 146 um the rows would be about
 Top
 ---
 
-The top's timing groups ran on its final database, with the banks as their
-routed views. Setup and hold passed at every corner and mode.
+The top's timing groups (slack, clocks, electrical) ran on its final database,
+with the banks as their routed views. A first run failed the electrical and
+clocks groups: the spare flops in the north-west reserve had their scan
+enable unbuffered (2.83 ns of slew), 27 ports had no port buffer, and the
+sample port registers spread 35.1 ps about their mean against 33.9 ps. The
+flow then buffered the reserve's scan enable and the ports and evened the
+sample registers' clock, and the second run gave:
 
 ====================  ==================  ===========================
 figure                route-1             limit
 ====================  ==================  ===========================
-setup slack, SS       +17.9 ps            0
-hold slack, FF        +6.1 ps             0
+setup slack, SS       +33.5 ps            0
+hold slack, FF        +7.2 ps             0
+clocks group          16 of 16 passed
 router violations     0                   0
 static IR drop        1.20% (estimate)    2.5%
 ====================  ==================  ===========================
 
-The electrical and clocks groups failed, and stand in signoff/pending:
+One item of the electrical group still fails, and stands in signoff/pending:
 
 .. code-block:: text
 
-   fail slew/func/SS: 123 pins over; worst spare_flop_6/SE 2.831 ns (at most 0.32)
-   fail port_buffers: 27 ports meet logic with no buffer or pad between: haddr[0], ...
-   fail port_skew/func/SS/core_clk: 0.035141 ns (at most 0.0339), u_sample_intake.port_q[3]$_DFF_P_/CLK at 0.4557, mean 0.4206
+   fail slew/func/SS: 1 pins over; worst g_bank[6].u_bank/scan_en 0.2897 ns (at most 0.2818)
 
-The spare flops in the north-west reserve have their scan enable unbuffered,
-27 AHB and other ports lack a port buffer, and the sample port registers
-spread 1.2 ps wider than 5% of the period about their mean. The drop figure
-is the place-and-route tool's estimate at the bumps of
+The drop figure is the place-and-route tool's estimate at the bumps of
 build/acq_top/power_sources.toml; the sign-off's IR group has not run on the
 top.
 
-The top's own clock report (scripts/clock_report.tcl on an earlier top
-database) reads 337 to 475 ps of insertion at SS and 62 ps of skew among its
-sinks, counting each bank's clock pin as a sink. A bank adds about 165 to
-190 ps inside, so the bank registers are clocked up to about 100 ps after
-the top's and the spread across the engine is near the 120 ps limit. Only the
-flat timing check (scripts/flat_timing.tcl) measures it, and it has not run on
-the routed databases yet.
+Flat timing
+-----------
+
+``make check-flat`` linked the routed top with the eight routed bank
+netlists, with parasitics estimated from the databases and clocks propagated:
+
+==============  ==========  =========  =====================================
+mode, corner    setup       hold       core_clk insertion, skew
+==============  ==========  =========  =====================================
+func, slow      +3.6 ps     +21.5 ps   359.6 to 493.0 ps, 157.0 ps
+func, fast      +126.3 ps   +5.5 ps    234.3 to 319.0 ps, 109.6 ps
+shift, slow     +177.0 ps   +21.5 ps   359.6 to 493.0 ps, 212.0 ps
+shift, fast     +345.6 ps   +5.5 ps    234.3 to 319.0 ps, 164.6 ps
+==============  ==========  =========  =====================================
+
+Setup and hold hold across the hierarchy, but the clock spreads 133 ps
+between the earliest and latest register at the slow corner, against 120 ps
+across the engine. The top's trunk holds its own registers back to meet the
+banks' flops, and the banks' own tree adds about 165 to 190 ps inside them,
+so the next step is to balance the hub against the banks' registers rather
+than their clock pins. This stands in signoff/pending as engine_clock_skew.
+The parasitics are estimates until a whole sign-off run writes the extracted
+ones.

@@ -124,9 +124,9 @@ banks left out, unless a die is named.
    * - route-1
      - top
      - GDS, timing sign-off groups
-     - +17.9 ps
+     - +33.5 ps
      - 0
-     - +6.1 ps (FF)
+     - +7.2 ps (FF)
      - 0
      - 0
      - die 678.46 x 297.54 um, 55,452 cells

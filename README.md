@@ -13,17 +13,17 @@ built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 
 Nothing is signed off yet. Both levels are routed to GDS, and the sign-off
 command has judged the bank's layout and timing groups and the top's timing
-groups (run route-1). No whole sign-off run has been made at either level.
+groups, and flat timing ran across the hierarchy (run route-1). No whole sign-off run has been made at either level.
 The runs are described in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +19.3 ps, top +17.9 ps setup slack | route-1 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | bank +5.2 ps, top +6.1 ps | route-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +19.3 ps, top +33.5 ps setup slack; flat +3.6 ps | route-1 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | bank +5.2 ps, top +7.2 ps; flat +5.5 ps | route-1 |
 | fabric clock | 2.5 ns | met (top timing groups passed) | route-1 |
-| clock insertion | 640 ps | bank 163 ps; top 337 to 475 ps at its sinks, bank registers about 190 ps later | route-1 |
-| clock skew | 60 ps in a bank, 120 ps across | bank 26 ps; across the engine not measured on routed data | route-1 |
-| port budgets at the port registers | 5% of the period or 30 ps | bank 10.6 ps; top sample registers 35.1 ps against 33.9 ps (pending) | route-1 |
+| clock insertion | 640 ps | bank 163 ps; flat 359.6 to 493.0 ps at SS | route-1, flat check |
+| clock skew | 60 ps in a bank, 120 ps across | bank 26 ps; across the engine 133 ps spread (pending) | route-1, flat check |
+| port budgets at the port registers | 5% of the period or 30 ps | bank 10.6 ps; top clocks group passed | route-1 |
 | SLVT share | 25% of cells | bank 3.3%, top 15.1% | route-1 |
 | static IR drop, bank | 0.5% per rail | 0.34% | route-1 (sign-off) |
 | static IR drop, top | 2.5% per rail | 1.20% VSS (layout tool estimate) | route-1 |
@@ -72,12 +72,11 @@ steps each one runs. Everything is written under `build/`.
 
 - No whole sign-off run exists at either level, and the later revision
   (sample pins on the north edge, 441 ps report budget) has not started.
-- The top's electrical and clocks groups fail on unbuffered spare-flop scan
-  enables, 27 ports without a port buffer and 1.2 ps of sample-port skew
-  (signoff/pending).
+- The top's electrical group fails on one scan_en pin (0.2897 ns of slew
+  against 0.2818 ns), and the clock spreads 133 ps across the engine against
+  120 ps (signoff/pending).
 - The bank is 158 um wide at 62% utilization, so the top is 2.28:1, not
   about 630 x 300 um.
-- The skew across the engine and flat timing on the routed databases are not
-  measured yet (scripts/flat_timing.tcl is ready).
+- Flat timing ran on the routed databases with estimated parasitics only.
 - CI does not yet fail on a router DRC marker or negative slack in the
   flow's own reports; it relies on the early sign-off and the stage logs.
