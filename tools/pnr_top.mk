@@ -1,0 +1,53 @@
+# Layout stages of the top after placement, in laypnr, pinned to cores of
+# their own beside the bank's stages. The GDS is merged in KLayout and the
+# pictures are drawn in openroad.
+
+TOP_CPUS ?= 11-14
+TOP_HOOKS := tools/pnr_top_hooks.tcl
+TOP_FLOW := flow/top/settings.tcl flow/top/clock.tcl $(TOP_HOOKS) $(FLOW_COMMON)
+TOP_FINAL := $(TOP_DIR)/final
+BANK_GDS := $(BANK_DIR)/final/final.gds
+
+# $(call top_stage,NAME,INPUTS,SCRIPT)
+top_stage = $(STAMP) -l $(TOP_DIR)/logs/$(1).log $(TOP_DIR)/stamps/$(1) $(2) $(3) $(TOP_FLOW) -- \
+  env $(top_env) PNR_HOOKS=$(TOP_HOOKS) taskset -c $(TOP_CPUS) $(PNR) $(3)
+
+.PHONY: cts-top groute-top route-top final-top gds-top picture-routed-top ir-final-top pnr-top-routed
+
+cts-top: place-top
+	$(call top_stage,3_cts,$(TOP_DIR)/2_place.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/cts.tcl)
+
+groute-top: cts-top
+	$(call top_stage,4_groute,$(TOP_DIR)/3_cts.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/groute.tcl)
+
+route-top: groute-top
+	$(call top_stage,5_route,$(TOP_DIR)/4_groute.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/route.tcl)
+
+final-top: route-top
+	$(call top_stage,final,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/final.tcl)
+
+# the bank's layout comes from its own GDS, after the kit's cells
+gds-top: final-top
+	$(STAMP) -l $(TOP_DIR)/logs/gds.log $(TOP_DIR)/stamps/gds $(TOP_FINAL)/final.def flow/common/gds.py $(KIT_GDS) $(BANK_GDS) -- \
+	  $(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(TOP_FINAL)/final.def -rd gds_file=$(TOP_FINAL)/final.gds \
+	  -rd technology_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS) $(abspath $(BANK_LEF))" \
+	  -rd cell_gds="$(KIT_GDS) $(BANK_GDS)" -rd empty_masters=""
+
+# The placement's picture goes to the same file, so this one follows it
+picture-routed-top: final-top picture-top
+	$(STAMP) -l $(TOP_DIR)/logs/picture_routed.log $(TOP_DIR)/stamps/picture_routed $(TOP_FINAL)/final.def flow/top/picture.tcl \
+	  $(TOP_DIR)/stamps/picture -- \
+	  bash -c 'env QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(BANK_LEF)" DEF=$(TOP_FINAL)/final.def \
+	    IMAGE=$(TOP_DIR)/layout.png PIXELS=2400 $(OPENROAD) -no_init -exit flow/top/picture.tcl && \
+	    env QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(BANK_LEF)" DEF=$(TOP_FINAL)/final.def \
+	    IMAGE=$(TOP_DIR)/layout_small.png PIXELS=640 $(OPENROAD) -no_init -exit flow/top/picture.tcl'
+
+# drop estimate again with the clock tree's own power
+ir-final-top: final-top
+	$(STAMP) -l $(TOP_DIR)/logs/ir_final.log $(TOP_DIR)/stamps/ir_final $(TOP_FINAL)/final.odb $(TOP_SDC) $(BANK_TYPICAL) \
+	  flow/top/ir.tcl $(TOP_FLOW) -- env $(top_env) IR_DB=$(TOP_FINAL)/final.odb taskset -c $(TOP_CPUS) $(PNR) flow/top/ir.tcl
+
+pnr-top-routed: final-top picture-routed-top ir-final-top
+
+PNR_ALL += pnr-top-routed gds-top
+TOP_HANDOFF := $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v
