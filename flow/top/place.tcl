@@ -152,6 +152,8 @@ global_connect
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 global_placement -timing_driven -routability_driven -density $place_density
 
+# a buffer at every port that switches, as the sign-off asks
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

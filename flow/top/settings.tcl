@@ -1,4 +1,4 @@
-# acq_top floorplan, grid and scan settings
+# acq_top layout settings, by stage
 
 set design acq_top
 
@@ -24,22 +24,12 @@ set spare_gates {NAND2x1_ASAP7_75t_L 8 NOR2x1_ASAP7_75t_L 8 INVx2_ASAP7_75t_L 8 
 # pins
 set clock_ports {core_clk hclk}
 
-# routing
+# routing; the global router keeps a quarter of each layer's tracks for
+# the detailed router's pin access and vias
 set signal_layers M2-M7
+set routing_adjustment 0.25
 set clock_layers M4-M7
 set supply_layers {M8 M9}
-
-# placement
-set place_density 0.60
-set tap_distance 25.0
-
-# Power grid: bumps on M9, each rail at this pitch, pads this wide. A bank
-# draws bank_watts, its own estimate at the tool's default activity.
-set supply_volts 0.70
-set ir_drop_limit_pct 2.5
-set bump_pitch 40.0
-set bump_size 16.0
-set bank_watts 0.136
 
 # scan: chains 0 to 7 pass their bank, chain 8 takes the rest of core_clk
 # and chain 9 the hclk flops
@@ -50,3 +40,50 @@ set scan_chains 10
 set scan_exclude {*reset_sync[./]* *running_sync[./]*}
 set fabric_clock hclk
 set core_clock core_clk
+
+# Power grid and drop: bumps on M9, each rail at this pitch, pads this wide.
+# A bank draws bank_watts at the typical corner, with its registers at their
+# activity in the bench's workload test, a clock tree, and its memories at
+# their Liberty power. The top's own cells run at top_activity, the mean of
+# the top's registers in the same test, rounded well up.
+set supply_volts 0.70
+set ir_drop_limit_pct 2.5
+set bump_pitch 40.0
+set bump_size 16.0
+set bank_watts 0.060
+set top_activity 0.05
+
+# placement
+set place_density 0.60
+set tap_distance 25.0
+
+# clock trunk: buffers at the port, at the split and on the bank H, a hub
+# for the registers' tree and buffers that hold the hub back
+set clock_estimate_layer M5
+set trunk_port_gap 3.0
+set trunk_root_master BUFx16f_ASAP7_75t_L
+set trunk_master BUFx16f_ASAP7_75t_L
+set column_tap_master BUFx8_ASAP7_75t_L
+set hub_master BUFx16f_ASAP7_75t_L
+set hub_offset 3.0
+set pad_master BUFx12f_ASAP7_75t_L
+set reserve_leaf_master BUFx4f_ASAP7_75t_L
+set tree_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_max_skew 40
+
+# registers on port paths kept within this of the mean arrival, in ps,
+# against the sign-off's 5% of the period
+set port_register_skew 20.0
+
+# The shift mode is timed beside the functional one from the tree on, for
+# the paths from scan_in. Skew across the engine may reach 120 ps.
+set timed_modes {shift constraints/acq_top_shift.sdc}
+set clock_limits {skew 120.0}
+
+# timing repair after the tree, in ps
+set setup_margin 5
+set hold_margin 5
+
+# routing and fill
+set routed_repair_rounds 3
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
