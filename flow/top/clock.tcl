@@ -109,19 +109,26 @@ proc connect_trunk {driver load name} {
   return $net
 }
 
-# Mean late arrival at the clock pins of the core clock's own registers,
-# banks left out
-proc mean_register_arrival {clock} {
+# Mean and latest late arrival at the clock pins of the core clock's own
+# registers, banks left out
+proc register_arrivals {clock} {
   set sum 0.0
+  set latest -1e9
   set count 0
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     if {[get_property [get_property $pin instance] is_macro]} {
       continue
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
     incr count
   }
-  return [expr {$sum / $count}]
+  return [list [expr {$sum / $count}] $latest]
+}
+
+proc mean_register_arrival {clock} {
+  return [lindex [register_arrivals $clock] 0]
 }
 
 # The banks' flops come their own insertion after their clock pins, which
@@ -186,32 +193,23 @@ proc balance_hub {hub bank_iterms lib_file pad_master} {
 
 # The reserve's leaf sits far from the registers' tree, which the tree
 # builder reaches late. Its input moves up the tree, one driver at a time,
-# to the net from which its flops come nearest the registers' mean.
+# to the net that leaves the latest register earliest: a net high in the
+# tree brings the spare flops in, but its long wire to the reserve slows
+# every other leaf below it.
 proc rehang_leaf {leaf} {
   global core_clock
   set input [$leaf findITerm A]
-  set flops {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend flops [get_pins [iterm_pin_name $iterm]]
-    }
-  }
-  set target [mean_register_arrival $core_clock]
   set best_net [$input getNet]
-  set best_gap 1e9
+  set best_latest 1e9
   set net $best_net
   for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set sum 0.0
-    foreach pin $flops {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    set gap [expr {$sum / [llength $flops] - $target}]
-    puts [format "leaf: %s from %s, flops %+.1f ps from the registers' mean" [$leaf getName] [$net getName] $gap]
-    if {abs($gap) < abs($best_gap)} {
-      set best_gap $gap
+    lassign [register_arrivals $core_clock] mean latest
+    puts [format "leaf: %s from %s, registers' mean %.1f ps, latest %.1f ps" [$leaf getName] [$net getName] $mean $latest]
+    if {$latest < $best_latest} {
+      set best_latest $latest
       set best_net $net
     }
     set driver [driver_iterm $net]
@@ -223,7 +221,7 @@ proc rehang_leaf {leaf} {
   $input disconnect
   $input connect $best_net
   estimate_parasitics -placement
-  return $best_gap
+  return [$best_net getName]
 }
 
 # Registers on port paths must stand near the clock's mean arrival. Each

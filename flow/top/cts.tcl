@@ -138,7 +138,7 @@ build_clock_trees [list clock_registers clock_reserve $fabric_clock] $hub_master
 propagate_clocks
 estimate_parasitics -placement
 unset_dont_touch [get_cells clock_reserve_leaf]
-rehang_leaf $reserve_leaf
+puts "leaf: clock_reserve_leaf hangs from [rehang_leaf $reserve_leaf]"
 set_dont_touch [get_cells clock_reserve_leaf]
 
 # Hold the hub back until the registers meet the banks' flops at the slow

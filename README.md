@@ -22,7 +22,7 @@ The runs are described in `runs/runs.rst`.
 | hold at FF | 0 ps slack, 8 ps uncertainty | bank +5.2 ps, top +7.2 ps; flat +5.5 ps | route-1 |
 | fabric clock | 2.5 ns | met (top timing groups passed) | route-1 |
 | clock insertion | 640 ps | bank 163 ps; flat 359.6 to 493.0 ps at SS | route-1, flat check |
-| clock skew | 60 ps in a bank, 120 ps across | bank 26 ps; across the engine 133 ps spread (pending) | route-1, flat check |
+| clock skew | 60 ps in a bank, 120 ps across | bank 26 ps; across the engine 119.2 ps spread, 157 ps by the timer's setup skew (pending) | route-1, flat check |
 | port budgets at the port registers | 5% of the period or 30 ps | bank 10.6 ps; top clocks group passed | route-1 |
 | SLVT share | 25% of cells | bank 3.3%, top 15.1% | route-1 |
 | static IR drop, bank | 0.5% per rail | 0.34% | route-1 (sign-off) |
@@ -72,9 +72,9 @@ steps each one runs. Everything is written under `build/`.
 
 - No whole sign-off run exists at either level, and the later revision
   (sample pins on the north edge, 441 ps report budget) has not started.
-- The top's electrical group fails on one scan_en pin (0.2897 ns of slew
-  against 0.2818 ns), and the clock spreads 133 ps across the engine against
-  120 ps (signoff/pending).
+- The clock spreads 119.2 ps across the engine at SS, and the timer's setup
+  skew reads 157 ps, against 120 ps (signoff/pending). A later top build
+  repaired the last scan_en slew pin; its sign-off figures are not recorded yet.
 - The bank is 158 um wide at 62% utilization, so the top is 2.28:1, not
   about 630 x 300 um.
 - Flat timing ran on the routed databases with estimated parasitics only.
