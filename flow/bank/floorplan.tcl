@@ -34,9 +34,8 @@ set x(nc_a) [expr {$x(coh_q) + $width(coh_q)}]
 set x(nc_b) [expr {$x(nc_a) + $width(nc_a) + $channel}]
 set accumulator_end [expr {$x(nc_b) + $width(nc_b)}]
 
-# The core height holds the code macro under the context macro. The width
-# gives the target utilization on row area, with each flop counted at its
-# scan size and the taps estimated.
+# The width gives the target utilization on row area, with each flop
+# counted at its scan size and the taps estimated.
 set core_height [expr {$core_rows * 0.27}]
 set cell_area [netlist_cell_area]
 lassign [master_size $tap_master] tap_width tap_height

@@ -2,9 +2,11 @@
 
 set design acq_bank
 
-# core: 489 rows hold the code and context macros one above the other
+# Core: 525 rows give the bank the height at which eight of them, the
+# spine and the channels make the top 2:1. The code and context macros
+# stand one above the other on the east edge, with rows between them.
 set target_utilization 0.62
-set core_rows 489
+set core_rows 525
 set core_margin 0.54
 set macro_halo 2.0
 set tap_distance 25.0
