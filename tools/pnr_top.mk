@@ -47,7 +47,21 @@ ir-final-top: final-top
 	$(STAMP) -l $(TOP_DIR)/logs/ir_final.log $(TOP_DIR)/stamps/ir_final $(TOP_FINAL)/final.odb $(TOP_SDC) $(BANK_TYPICAL) \
 	  flow/top/ir.tcl $(TOP_FLOW) -- env $(top_env) IR_DB=$(TOP_FINAL)/final.odb taskset -c $(TOP_CPUS) $(PNR) flow/top/ir.tcl
 
-pnr-top-routed: final-top picture-routed-top ir-final-top
+# insertion, skew and SLVT share of the routed top, the banks at their views
+.PHONY: clock-top
+clock-top: final-top
+	$(STAMP) -l $(TOP_DIR)/logs/clock_report.log $(TOP_DIR)/stamps/clock_report $(TOP_FINAL)/final.odb \
+	  $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST) scripts/clock_report.tcl $(TOP_FLOW) -- \
+	  env $(top_env) CLOCK_LEVEL=top CLOCK_DB=$(TOP_FINAL)/final.odb taskset -c $(TOP_CPUS) $(PNR) scripts/clock_report.tcl
+
+pnr-top-routed: final-top picture-routed-top ir-final-top clock-top
+
+# The feed points that the drop estimate wrote go to sign-off, and the
+# copy in signoff/ is committed with them
+.PHONY: sources-top
+sources-top: ir-final-top
+	cmp -s $(TOP_DIR)/power_sources.toml signoff/acq_top.bumps.toml || cp $(TOP_DIR)/power_sources.toml signoff/acq_top.bumps.toml
+SIGNOFF_INPUTS += sources-top
 
 PNR_ALL += pnr-top-routed gds-top
 TOP_HANDOFF := $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v
