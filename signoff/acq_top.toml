@@ -1,4 +1,4 @@
-include = "signoff/acq_top.limits.toml"
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.bumps.toml"]
 design = "designs/acq_top.json"
 
 [files]
@@ -66,3 +66,14 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_command_queue.u_read_reset_sync.release_pipe", "u_reply_queue.u_write_reset_sync.release_pipe"]
 reason = "resets the core half of both queues through their reset synchronizers, as core_rst_n does"
+
+# code that no input reaches, left out of coverage
+[[coverage.exclude]]
+module = "acq_record_queue"
+text = ["if (push && (spare_valid || !head_free)) begin"]
+reason = "the merge takes a record from each bank once in every 8 cycles and a bank finishes at most one record in a 24-cycle slot, so no record is pushed while the head waits"
+
+[[coverage.exclude]]
+module = "acq_scheduler"
+text = ["default: begin"]
+reason = "the command phase holds only the five codes that the case lists, so its default arm is never taken"

@@ -104,6 +104,7 @@ proc bump_points {net offset_x offset_y} {
 # The solver feeds a net over its pins, so the M9 pins stay as straps and
 # the feed points become the only pins. None of this is saved.
 set toml [open $design_dir/power_sources.toml w]
+puts $toml "# Feed points under the supply bumps, written by flow/top/ir.tcl from the\n# routed top (make sources-top). Sign-off reads them through\n# signoff/acq_top.toml."
 puts $toml "\[power\]"
 foreach {net_name level offset_x offset_y} [list VDD $supply_volts 0 $step VSS 0.0 $step 0] {
   set net [$block findNet $net_name]
