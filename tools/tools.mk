@@ -29,3 +29,31 @@ prove_synthesis = $(STAMP) -l $(2)/equiv.log $(2)/equiv/stamp $(EQCHECK) $(GATES
 
 # testbench on the RTL: $(call simulate,LOG,FILES,PLUSARGS)
 simulate = $(POPPY) sim --threads 4 --top acq_tb --seed 1 $(3) $(2) > $(1) 2>&1
+
+# Routed netlists against the RTL in functional mode, pinned to cores of
+# their own: $(call prove_final,LEVEL,LEVEL_DIR,NETLIST,NAME,FILES,BLACKBOXES[,--expect-difference])
+EQUIV_CPUS ?= 4-6
+EQUIV_THREADS ?= 3
+EQUIV_BUDGET_S ?= 3600
+prove_final = $(STAMP) -l $(2)/logs/$(4).log $(2)/stamps/$(4) $(EQCHECK) $(GATESYN) tools/equiv_final.sh \
+  $(SYNTH_LIBS) $(3) $(2)/synth/synth.v $(5) -- \
+  env EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) taskset -c $(EQUIV_CPUS) \
+  tools/equiv_final.sh $(7) $(1) $(3) $(2)/synth/stages $(2)/$(4) "$(SYNTH_LIBS)" "$(6)" $(5)
+
+.PHONY: equiv-bank-final equiv-top-final equiv-final-broken
+
+equiv-bank-final: final-bank
+	@$(call prove_final,acq_bank,$(BANK_DIR),$(BANK_DIR)/final/final.v,equiv_final,$(BANK_FILES),)
+	@tail -n 2 $(BANK_DIR)/logs/equiv_final.log
+
+equiv-top-final: final-top
+	@$(call prove_final,acq_top,$(TOP_DIR),$(TOP_DIR)/final/final.v,equiv_final,$(TOP_FILES),acq_bank)
+	@tail -n 2 $(TOP_DIR)/logs/equiv_final.log
+
+# The bank's routed netlist with one gate's inputs swapped must fail the
+# proof with a difference (tests/cases/equiv_final)
+BROKEN_NETLIST = $(BANK_DIR)/equiv_final_broken.v
+equiv-final-broken: final-bank
+	@python3 tests/cases/equiv_final/swap_inputs.py $(BANK_DIR)/final/final.v $(BROKEN_NETLIST)
+	@$(call prove_final,acq_bank,$(BANK_DIR),$(BROKEN_NETLIST),equiv_final_broken,$(BANK_FILES),,--expect-difference)
+	@tail -n 2 $(BANK_DIR)/logs/equiv_final_broken.log
