@@ -47,3 +47,61 @@ own-checks-broken:
 	  fi; \
 	done; \
 	exit $$status
+
+# Gate on the layout flow's own results of each level: laypnr writes the
+# findings of the final database, and the gate fails on any that
+# signoff/pending does not list.
+GATE_CPUS ?= 4-6
+GATE_THREADS ?= 3
+GATE_LAYPNR := $(shell command -v laypnr) -threads $(GATE_THREADS) -exit
+GATE_CASES := tests/cases/flow_gate
+GATE_BROKEN := unlisted_drc missing_check failed_check miscounted listed_unconstrained
+
+# $(call flow_checks,LEVEL_DIR,LEVEL,ENV,DRC_REPORT,ROUTE_INPUT,INPUTS)
+flow_checks = $(STAMP) -l $(1)/logs/flow_checks.log $(1)/stamps/flow_checks $(1)/final/final.odb \
+  $(1)/final/final.spef $(4) $(6) scripts/flow_checks.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) -- \
+  env $(3) CHECK_LEVEL=$(2) DRC_REPORT=$(4) ROUTE_INPUT=$(5) \
+  taskset -c $(GATE_CPUS) $(GATE_LAYPNR) scripts/flow_checks.tcl
+
+# $(call flow_gate,LEVEL_DIR)
+flow_gate = $(STAMP) $(1)/stamps/flow_gate $(1)/flow_checks.txt signoff/pending scripts/flow_gate.py -- \
+  python3 scripts/flow_gate.py $(1)/flow_checks.txt signoff/pending
+
+.PHONY: gate-bank gate-top gate-broken
+
+# The router's last report is the route stage's at the bank and the final
+# stage's fresh check at the top.
+BANK_GATE_INPUTS = $(BANK_SDC) $(BANK_SHIFT_SDC) $(SDC_SOURCES)
+TOP_GATE_INPUTS = $(wildcard constraints/acq_top_*.sdc) $(SDC_SOURCES) $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST)
+
+gate-bank: final-bank
+	$(call flow_checks,$(BANK_DIR),bank,$(bank_env),$(BANK_DIR)/5_route_drc.rpt,$(BANK_DIR)/4_groute.odb,$(BANK_GATE_INPUTS))
+	$(call flow_gate,$(BANK_DIR))
+
+gate-top: final-top
+	$(call flow_checks,$(TOP_DIR),top,$(top_env),$(TOP_DIR)/final_drc.rpt,$(TOP_DIR)/5_route.odb,$(TOP_GATE_INPUTS))
+	$(call flow_gate,$(TOP_DIR))
+
+# The gate must reject each broken result file (exit 1) and pass the one
+# whose findings are all listed.
+gate-broken:
+	@status=0; \
+	for case in $(GATE_BROKEN); do \
+	  result=0; \
+	  python3 scripts/flow_gate.py $(GATE_CASES)/$$case.txt $(GATE_CASES)/pending | sed 's/^/    /' || result=$$?; \
+	  if [ $$result -eq 1 ]; then \
+	    echo "PASS the gate rejects $$case"; \
+	  else \
+	    echo "FAIL the gate on $$case ended with status $$result"; \
+	    status=1; \
+	  fi; \
+	done; \
+	result=0; \
+	python3 scripts/flow_gate.py $(GATE_CASES)/listed.txt $(GATE_CASES)/pending | sed 's/^/    /' || result=$$?; \
+	if [ $$result -eq 0 ]; then \
+	  echo "PASS the gate accepts listed"; \
+	else \
+	  echo "FAIL the gate on listed ended with status $$result"; \
+	  status=1; \
+	fi; \
+	exit $$status
