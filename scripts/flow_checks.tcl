@@ -220,48 +220,83 @@ design_check timing {
   }
 }
 
-# Endpoints are grouped by name with their bit indices left out, so that a
-# bus is one finding. The timer also lists input ports that drive nothing,
-# which have no timing check to constrain; those are counted apart.
+# Unconstrained endpoints that the timer lists, as pins
+proc unconstrained_pins {} {
+  tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}
+  set count 0
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line -> count] || [string match {\[WARNING *} $line]} {
+      continue
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string trim $line] ne ""} {
+      error "unexpected line from check_setup: $line"
+    }
+  }
+  if {[llength $pins] != $count} {
+    error "the timer counts $count unconstrained endpoints and lists [llength $pins]"
+  }
+  return $pins
+}
+
+# The timer also lists endpoints that are untimed on purpose. An input port
+# that drives nothing has no timing check, and an endpoint whose every path
+# a false path of the constraints cuts (a scan chain's first flop in the
+# functional mode) is timed once those false paths are unset. Both are
+# counted apart. What is left is grouped by name with the bit indices left
+# out, so that a bus is one finding.
 design_check unconstrained {
-  global timed_modes
+  global timed_modes sdc_file
   set block [ord::get_db_block]
-  foreach mode [concat func [dict keys $timed_modes]] {
+  set mode_files [concat [list func $sdc_file] $timed_modes]
+  foreach {mode file} $mode_files {
     set_mode $mode
-    tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}
-    set count 0
-    set groups {}
     set unread {}
-    foreach line [split $text \n] {
-      if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line -> count] || [string match {\[WARNING *} $line]} {
-        continue
-      } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-        set port [$block findBTerm [string map {\\ {}} $pin]]
-        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [[$port getNet] getITermCount] == 0} {
-          lappend unread $pin
-        } else {
-          dict lappend groups [regsub -all {\[\d+\]} $pin {[*]}] $pin
-        }
-      } elseif {[string trim $line] ne ""} {
-        error "unexpected line from check_setup: $line"
+    set candidates {}
+    foreach pin [unconstrained_pins] {
+      set port [$block findBTerm [string map {\\ {}} $pin]]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [[$port getNet] getITermCount] == 0} {
+        lappend unread $pin
+      } else {
+        lappend candidates $pin
       }
     }
     if {[llength $unread]} {
       note unconstrained "[llength $unread] input ports in the $mode mode drive nothing: [join $unread]"
     }
-    set listed [llength $unread]
+
+    set excepted {}
+    if {[llength $candidates]} {
+      set stream [open $file]
+      set false_paths [lsearch -all -inline -regexp [split [read $stream] \n] {^\s*set_false_path\s}]
+      close $stream
+      foreach line $false_paths {
+        eval [regsub {^\s*set_false_path} $line unset_path_exceptions]
+      }
+      set still [unconstrained_pins]
+      foreach pin $candidates {
+        if {$pin ni $still} {
+          lappend excepted $pin
+        }
+      }
+      note unconstrained "[llength $excepted] endpoints in the $mode mode are untimed only by the [llength $false_paths] false paths of $file: [join $excepted]"
+    }
+
+    set groups {}
+    foreach pin $candidates {
+      if {$pin ni $excepted} {
+        dict lappend groups [regsub -all {\[\d+\]} $pin {[*]}] $pin
+      }
+    }
     dict for {group pins} $groups {
       set shown [lrange $pins 0 7]
       if {[llength $pins] > 8} {
         lappend shown "and [expr {[llength $pins] - 8}] more"
       }
       finding unconstrained $mode.$group [llength $pins] "endpoints with no timing check in the $mode mode: [join $shown]"
-      incr listed [llength $pins]
     }
-    if {$listed != $count} {
-      error "the timer counts $count unconstrained endpoints in the $mode mode and lists $listed"
-    }
-    note unconstrained "$count endpoints in the $mode mode"
+    note unconstrained "[expr {[llength $unread] + [llength $candidates]}] endpoints listed by the timer in the $mode mode"
   }
   set_mode func
 }
