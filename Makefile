@@ -61,7 +61,7 @@ sim:
 	grep -q '^BENCH PASS' $(SIM)/$(TEST).log && ! grep -q '^BENCH FAIL' $(SIM)/$(TEST).log
 
 # Sign-off of both levels, the bank first since the top reads its result.
-signoff: all
+signoff: all $(SIGNOFF_INPUTS)
 	signoff run signoff/acq_bank.toml
 	signoff run signoff/acq_top.toml
 
@@ -88,22 +88,37 @@ handoff: signoff
 clean:
 	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)
 
-# Every landing: lock, design, bench and mutants, the flow at full size
-# through routing at both levels, equivalence of the synthesized netlists, the
-# early sign-off on what was placed, and the project's reset and scan checks.
-# scripts/ci_steps runs each step, keeps going, and fails at the end if any
-# step failed.
+# Every landing, in two lanes side by side. The function lane runs lock,
+# design, bench, coverage and mutants on cores of its own. The layout lane
+# runs the flow at full size through routing at both levels, each level's
+# gate on the flow's own results, equivalence of the synthesized and final
+# netlists, the early sign-off on what was placed, and the project's reset
+# and scan checks. The layout keeps the flow's default thread count, so that
+# CI repeats the recorded runs exactly. scripts/ci_steps runs each step,
+# keeps going, and fails at the end if any step failed.
 CI_OUT := $(BUILD)/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 6
+CI_CPUS ?= 0-6
 .PHONY: ci
 ci:
+	mkdir -p $(CI_OUT)
+	taskset -c $(CI_CPUS) scripts/ci_steps \
+	  "bank function" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/bank-function" \
+	  "top function" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function" \
+	  > $(CI_OUT)/function.log 2>&1 & function_lane=$$!; \
+	layout_status=0; \
 	scripts/ci_steps \
-	  "bank function" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/bank-function" \
-	  "top function" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/top-function" \
-	  "bank layout" "$(MAKE) pnr-bank PNR_THREADS=$(CI_JOBS)" \
-	  "bank equivalence" "$(MAKE) equiv-bank" \
-	  "bank early" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
-	  "top layout" "$(MAKE) pnr-top pnr-top-routed PNR_THREADS=$(CI_JOBS)" \
-	  "top equivalence" "$(MAKE) equiv-top" \
-	  "top early" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
-	  "reset and scan checks" "$(MAKE) check-reset-x check-scan"
+	  "bank layout" "$(MAKE) pnr-bank" \
+	  "bank gate" "$(MAKE) gate-bank gate-broken GATE_CPUS=7-10" \
+	  "bank equivalence" "$(MAKE) equiv-bank equiv-bank-final equiv-final-broken EQUIV_CPUS=7-10" \
+	  "bank early" "signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
+	  "top layout" "$(MAKE) pnr-top pnr-top-routed" \
+	  "top gate" "$(MAKE) gate-top GATE_CPUS=7-10" \
+	  "top equivalence" "$(MAKE) equiv-top equiv-top-final EQUIV_CPUS=7-10" \
+	  "top early" "signoff run signoff/acq_top.toml -j 4 --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
+	  "reset and scan checks" "$(MAKE) check-reset-x check-scan" || layout_status=$$?; \
+	function_status=0; \
+	wait $$function_lane || function_status=$$?; \
+	echo "=== function lane"; \
+	cat $(CI_OUT)/function.log; \
+	[ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ]
