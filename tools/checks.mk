@@ -67,7 +67,7 @@ flow_checks = $(STAMP) -l $(1)/logs/flow_checks.log $(1)/stamps/flow_checks $(1)
 flow_gate = $(STAMP) $(1)/stamps/flow_gate $(1)/flow_checks.txt signoff/pending scripts/flow_gate.py -- \
   python3 scripts/flow_gate.py $(1)/flow_checks.txt signoff/pending
 
-.PHONY: gate-bank gate-top gate-broken
+.PHONY: gate-bank gate-top gate-broken gate-checks-broken
 
 # The router's last report is the route stage's at the bank and the final
 # stage's fresh check at the top.
@@ -105,3 +105,23 @@ gate-broken:
 	  status=1; \
 	fi; \
 	exit $$status
+
+# The bank's final database under broken constraints (tests/cases/flow_gate)
+# must give unconstrained record outputs and a constraint that matches
+# nothing, and the gate must reject them.
+GATE_BROKEN_DIR = $(BANK_DIR)/gate_broken
+gate-checks-broken: final-bank
+	tests/cases/flow_gate/break_constraints.sh $(GATE_BROKEN_DIR)/func.sdc
+	env $(bank_env) SDC_FILE=$(GATE_BROKEN_DIR)/func.sdc CHECK_OUTPUT=$(GATE_BROKEN_DIR)/flow_checks.txt \
+	  CHECK_LEVEL=bank DRC_REPORT=$(BANK_DIR)/5_route_drc.rpt ROUTE_INPUT=$(BANK_DIR)/4_groute.odb \
+	  taskset -c $(GATE_CPUS) $(GATE_LAYPNR) scripts/flow_checks.tcl > $(GATE_BROKEN_DIR)/flow_checks.log 2>&1
+	@result=0; \
+	python3 scripts/flow_gate.py $(GATE_BROKEN_DIR)/flow_checks.txt signoff/pending > $(GATE_BROKEN_DIR)/gate.log || result=$$?; \
+	sed 's/^/    /' $(GATE_BROKEN_DIR)/gate.log; \
+	if [ $$result -eq 1 ] && grep -q '^NEW .*[.]unconstrained[.]func[.]rec_' $(GATE_BROKEN_DIR)/gate.log \
+	  && grep -q '^NEW .*[.]sdc[.]func[.]' $(GATE_BROKEN_DIR)/gate.log; then \
+	  echo "PASS the gate rejects the bank under broken constraints"; \
+	else \
+	  echo "FAIL the gate on the bank under broken constraints ended with status $$result"; \
+	  exit 1; \
+	fi
