@@ -109,7 +109,7 @@ ci:
 	layout_status=0; \
 	scripts/ci_steps \
 	  "bank layout" "$(MAKE) pnr-bank" \
-	  "bank gate" "$(MAKE) gate-bank gate-broken GATE_CPUS=7-10" \
+	  "bank gate" "$(MAKE) gate-bank gate-broken gate-checks-broken GATE_CPUS=7-10" \
 	  "bank equivalence" "$(MAKE) equiv-bank equiv-bank-final equiv-final-broken EQUIV_CPUS=7-10" \
 	  "bank early" "signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
 	  "top layout" "$(MAKE) pnr-top pnr-top-routed" \

@@ -9,7 +9,7 @@ set final_dir $design_dir/final
 # One line a finding, "finding KEY FIGURE DETAIL" with the key made of the
 # design, the check and the item, and one a check, "check NAME ran COUNT" or
 # "check NAME failed REASON". Lines that start with # are for the reader.
-set results [open $design_dir/flow_checks.txt w]
+set results [open [expr {[info exists ::env(CHECK_OUTPUT)] ? $::env(CHECK_OUTPUT) : "$design_dir/flow_checks.txt"}] w]
 puts $results "# $design $final_dir/final.odb"
 
 proc finding {check item figure detail} {
