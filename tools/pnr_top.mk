@@ -42,6 +42,15 @@ picture-routed-top: final-top picture-top
 	    env QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(BANK_LEF)" DEF=$(TOP_FINAL)/final.def \
 	    IMAGE=$(TOP_DIR)/layout_small.png PIXELS=640 $(OPENROAD) -no_init -exit flow/top/picture.tcl'
 
+# global-route congestion over the die, beside the banks' outlines
+.PHONY: picture-congestion-top
+picture-congestion-top: groute-top final-top
+	$(STAMP) -l $(TOP_DIR)/logs/congestion.log $(TOP_DIR)/stamps/congestion $(TOP_FINAL)/final.def \
+	  $(TOP_DIR)/4_groute_congestion.rpt $(BANK_LEF) flow/common/congestion.py -- \
+	  $(KLAYOUT) -zz -r flow/common/congestion.py -rd def_file=$(TOP_FINAL)/final.def \
+	  -rd report=$(TOP_DIR)/4_groute_congestion.rpt -rd macro_lefs="$(BANK_LEF)" \
+	  -rd image=$(TOP_DIR)/congestion.png -rd pixels=1600
+
 # drop estimate again with the clock tree's own power
 ir-final-top: final-top
 	$(STAMP) -l $(TOP_DIR)/logs/ir_final.log $(TOP_DIR)/stamps/ir_final $(TOP_FINAL)/final.odb $(TOP_SDC) $(BANK_TYPICAL) \
@@ -54,7 +63,7 @@ clock-top: final-top
 	  $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST) scripts/clock_report.tcl $(TOP_FLOW) -- \
 	  env $(top_env) CLOCK_LEVEL=top CLOCK_DB=$(TOP_FINAL)/final.odb taskset -c $(TOP_CPUS) $(PNR) scripts/clock_report.tcl
 
-pnr-top-routed: final-top picture-routed-top ir-final-top clock-top
+pnr-top-routed: final-top picture-routed-top picture-congestion-top ir-final-top clock-top
 
 # The feed points that the drop estimate wrote go to sign-off, and the
 # copy in signoff/ is committed with them
