@@ -42,6 +42,14 @@ picture-routed-top: final-top picture-top
 	    env QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(BANK_LEF)" DEF=$(TOP_FINAL)/final.def \
 	    IMAGE=$(TOP_DIR)/layout_small.png PIXELS=640 $(OPENROAD) -no_init -exit flow/top/picture.tcl'
 
+# LEF and Liberty of the routed top for the chip, one corner a session
+.PHONY: views-top
+TOP_VIEW_DIR := $(TOP_DIR)/views
+views-top: final-top
+	$(call pnr_stage,$(TOP_DIR),views_slow,$(TOP_FINAL)/final.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) flow/top/settings.tcl,$(top_env) CORNER=slow,flow/top/abstract.tcl)
+	$(call pnr_stage,$(TOP_DIR),views_fast,$(TOP_FINAL)/final.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_FAST) flow/top/settings.tcl,$(top_env) CORNER=fast,flow/top/abstract.tcl)
+	$(call pnr_stage,$(TOP_DIR),views_typical,$(TOP_FINAL)/final.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_TYPICAL) flow/top/settings.tcl,$(top_env) CORNER=typical,flow/top/abstract.tcl)
+
 # global-route congestion over the die, beside the banks' outlines
 .PHONY: picture-congestion-top
 picture-congestion-top: groute-top final-top
@@ -72,5 +80,7 @@ sources-top: ir-final-top
 	cmp -s $(TOP_DIR)/power_sources.toml signoff/acq_top.bumps.toml || cp $(TOP_DIR)/power_sources.toml signoff/acq_top.bumps.toml
 SIGNOFF_INPUTS += sources-top
 
-PNR_ALL += pnr-top-routed gds-top
-TOP_HANDOFF := $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v
+PNR_ALL += pnr-top-routed gds-top views-top
+TOP_HANDOFF := $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v \
+  $(TOP_VIEW_DIR)/acq_top.lef $(TOP_VIEW_DIR)/acq_top_slow.lib $(TOP_VIEW_DIR)/acq_top_fast.lib \
+  $(TOP_VIEW_DIR)/acq_top_typical.lib
