@@ -42,13 +42,12 @@ repository's root with that installation present.
 Outline and pins
 ----------------
 
-The die of the first placement is 678.46 by 297.54 um (0.2019 mm2), an aspect
-of 2.28. The outline is fixed at RTL freeze, which has not happened. The pins
-stand on three edges:
+The die is 635.58 by 316.98 um (0.2015 mm2), an aspect of 2.005, and this
+outline is fixed from RTL freeze on. The pins stand on three edges:
 
 * West, at the spine between the bank rows: smp_valid, smp_i and smp_q.
 * East, at the spine: rpt_valid, rpt_ready and rpt_data.
-* South, in the 9 um of the central channel: the AHB-Lite ports, both clocks,
+* South, in the 8.6 um of the central channel: the AHB-Lite ports, both clocks,
   both resets, scan_en, test_mode, scan_in and scan_out.
 
 The plan's top floorplan gives the coordinates and layers. The later revision
