@@ -29,11 +29,10 @@ SDC          acq_top_func.sdc, acq_top_shift.sdc,  acq_bank_func.sdc,
              acq_derates.sdc                       acq_derates.sdc
 ===========  ====================================  ====================================
 
-At present the flow stops at placement. What exists is the placed DEF of both
-levels, the bank's LEF and its three Liberty views from that placement, and
-the constraints. The GDS, the routed netlists, the SPEF and the top's own LEF
-and Liberty do not exist yet, and the handoff target does not collect a GDS
-yet.
+Both levels are routed to GDS. The top's LEF and Liberty are written from
+its routed database, one corner a run, with both clock trees propagated and
+the banks timed through their own views. The SPEF of each level comes from
+the sign-off command's extraction, so ``make handoff`` runs the sign-off first.
 
 The SDC files source each other by relative path, and the port budgets use a
 procedure that the sign-off installation provides, so they are read from the
