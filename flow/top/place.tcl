@@ -124,8 +124,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr count [llength $unit]
   }
   set run [orient_run [concat {*}[chain_units [curve_order $picked] $scan_pairs]] $exit_location]
-  connect_chain [$bank_output getNet] $run "scan_out\[$chain\]"
+  set bank_net [$bank_output getNet]
+  connect_chain $bank_net $run "scan_out\[$chain\]"
   report_chain $chain "bank $chain" $run "scan_out\[$chain\]"
+
+  # The bank's chain output keeps the net that carried the port's name. A
+  # netlist written from the DEF would join a net of that name to the port.
+  $bank_net rename "bank_scan_out_$chain"
 }
 
 set rest {}
