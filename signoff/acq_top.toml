@@ -67,6 +67,14 @@ from = ["hresetn"]
 to = ["u_command_queue.u_read_reset_sync.release_pipe", "u_reply_queue.u_write_reset_sync.release_pipe"]
 reason = "resets the core half of both queues through their reset synchronizers, as core_rst_n does"
 
+# scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_bank[*].u_bank.scan_in"]
+modes = ["func"]
+reason = "the banks' chains take scan_in only while scan_en is 1, in the shift mode; in the functional mode scan_en is 0 and the port is held by the tester, so its false path into each bank carries no data"
+
 # code that no input reaches, left out of coverage
 [[coverage.exclude]]
 module = "acq_record_queue"
