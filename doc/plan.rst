@@ -340,11 +340,24 @@ Size
 ~~~~
 
 The first synthesis kept L = 64, the smallest lane count that gives 12,288
-hypotheses. The present netlists hold 37,247 cells in a bank and 44,427 at
-the top, which is 342,403 for the engine and 7.7% over the planned 318,000.
-Placement adds the scan-enable trees and the repair buffers, for 361,789
-placed cells without taps (run placement-1). Scan flops replace plain flops
-one for one, so these counts already hold with scan.
+hypotheses. The present netlists hold 37,247 cells in a bank and 48,270 at
+the top, which is 346,246 for the engine and 8.9% over the planned 318,000.
+The layout adds the clock trees, the scan-enable trees and the repair and
+hold buffers, for 39,802 placed cells in a bank and 55,768 at the top, taps
+and fill left out, or 374,184 for the engine (route-2). Scan flops replace
+plain flops one for one, so the synthesized counts already hold with scan.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from route-2 on, as it stood at the last RTL change
+(commit 51452a2), with the outline that the Top floorplan section derives:
+635.58 by 316.98 um, 2.005:1, a die of 0.2015 mm2. Both levels reached GDS
+from this RTL and ran a whole sign-off. After the freeze an RTL change needs
+a reason from a report, a review or a failing test, and its commit names that
+reason. The later revision's change to the sample intake and the report
+output goes in a patch of its own, so that the frozen RTL still builds the
+base revision.
 
 Bank floorplan
 ~~~~~~~~~~~~~~
@@ -365,39 +378,39 @@ rows in the pin channels are tapped by their own end caps, which are taps
 too, so every cell there is within 3 um of one. A band of at least 14 um of
 logic is kept between the noncoherent pair and the code macro.
 
-The size follows from the netlist, at 62% of the row area:
+The bank's height is set by the top's outline and its width by the
+netlist, at 62% of the row area:
 
 ======================  ================  ===============================================
 quantity                value             derivation
 ======================  ================  ===============================================
 256x128 macro           16.72 x 84.0 um   kit view
 64x256 macro            33.25 x 46.8 um   kit view
-core height             132.03 um         489 rows of 0.27 um hold the code macro under
-                                          the context macro (130.8 um)
+core height             141.75 um         525 rows of 0.27 um, the height at which the
+                                          top comes out 2:1 (Top floorplan)
 pin channel cells       295 um2           two macros of 138 inputs and 128 outputs, each
                                           pin with a scan flop and each input with up to
                                           five BUFx2 of hold padding
 pin channel width       9.67 um           5.66 um of rows at 62% over the macros' 84 um
                                           and two 2 um halos, on the 0.054 um site grid
-standard cells          6,731 um2         37,247 cells, flops at their scan size, taps
-row area                10,856 um2        6,731 um2 at 62%
-macros and halos        9,890 um2         union of the outlines grown by 2 um
-core width              157.14 um         (10,856 + 9,890) um2 over 132.03 um
-die                     158.22 x 133.11   core and a 0.54 um margin, which keeps rails
+standard cells          6,723 um2         37,247 cells, flops at their scan size, taps
+row area                10,843 um2        6,723 um2 at 62%
+macros and halos        9,942 um2         union of the outlines grown by 2 um
+core width              146.66 um         (10,843 + 9,942) um2 over 141.75 um
+die                     147.74 x 142.83   core and a 0.54 um margin, which keeps rails
                         um                and straps off the die edge
 ======================  ================  ===============================================
 
-The earlier estimate was about 146 by 132 um. The netlist's own area, with
-every flop at its scan twin's size, makes the bank 11 um wider. The core width
-comes from the row area alone, so the channel width moves the macros but not
-the bank's size. The first placement had 18.04 um channels, from a rule of
-14 um rows that the end caps have since made unnecessary. With 9.67 um
-channels the floorplan holds 62.0% of the rows, and placement with its
-repairs 63.3% (placement-2).
+The code macro stands in the south-east corner and the context macro in the
+north-east corner, with 11 um of full rows between them. The floorplan holds
+62.1% of its 10,820 um2 of rows, and placement with its repairs 63.6%
+(route-2). The first floorplans stacked the two macros without a gap, 489
+rows tall, which made the bank 158.22 by 133.11 um and the top 2.28:1
+(route-1).
 
 The 179 pins share the north edge from 1.0 um to the context macro's
-halo at 122.4 um, one pin for every 0.68 um against an M5 pitch of 0.048 um.
-core_clk is fixed at the middle of that span (61.2 um), so the bank's tree
+halo at 111.9 um, one pin for every 0.62 um against an M5 pitch of 0.048 um.
+core_clk is fixed at the middle of that span (56.0 um), so the bank's tree
 starts near its centre.
 
 The hold padding is budgeted in the channels because the macro inputs need
@@ -422,23 +435,24 @@ for the later revision.
 ======================  ================  ===============================================
 quantity                value             derivation
 ======================  ================  ===============================================
-channel                 11.12 um          10.8 um set (12 um at most), each bank origin
+channel                 10.80 um          10.8 um set (12 um at most), each bank origin
                                           snapped to 0.432 um, where the top's M5 tracks
                                           meet the bank's and the sites line up
-bank pitch              169.34 um         158.22 um bank and 11.12 um channel
-die width               678.46 um         11.66 um west column and margin, four banks,
+bank pitch              158.54 um         147.74 um bank and 10.80 um channel
+die width               635.58 um         11.66 um west column and margin, four banks,
                                           three channels, 0.54 um margin
 spine                   30.24 um          about 30 um on the 0.27 um row grid
-die height              297.54 um         two banks, the spine and two 0.54 um margins
-outline                 2.28:1            0.2019 mm2
-rows of the top         28,934 um2        spine, channels and west column, less 1.08 um
+die height              316.98 um         two banks, the spine and two 0.54 um margins
+outline                 2.005:1           0.2015 mm2
+rows of the top         28,168 um2        spine, channels and west column, less 1.08 um
                                           halos around the banks
-top cells               8,439 um2         29.2% of those rows (placement-1)
+top cells               8,810 um2         31.3% of those rows (route-2)
 ======================  ================  ===============================================
 
-The outline follows the bank, so it is 2.28:1 rather than 2:1. A squarer bank
-of the same area (about 147 by 143 um) would give 2:1, at the price of rows
-above the stacked code and context macros.
+The bank's height comes from this table. With a bank W wide and H tall, the
+top is 44.6 + 4 W wide and 31.3 + 2 H tall, so 2:1 needs W = H + 4.5. The
+bank's core area is fixed by the netlist at about 20,785 um2, and with the
+0.54 um margins that gives a core 141.8 um tall, or 525 rows.
 
 The busiest cross-section of the spine, just west or east of the centre,
 carries the ports of four banks, about 680 nets at about 170 signal pins a
@@ -448,17 +462,17 @@ spine starts at under 40% of its tracks.
 =============================================  ======  ================================
 ports                                          edge    place
 =============================================  ======  ================================
-smp_valid, smp_i, smp_q                        west    at the spine (y 133.7 to
-                                                       163.9 um), M4 and M6
+smp_valid, smp_i, smp_q                        west    at the spine (y 143.4 to
+                                                       173.6 um), M4 and M6
 rpt_valid, rpt_ready, rpt_data                 east    at the spine, M4 and M6
-hsel to hrdata, core_rst_n, hresetn, scan_en,  south   central channel (x 340.3 to
-test_mode, scan_in, scan_out                           349.3 um), M5 and M7
-core_clk, hclk                                 south   fixed at x = 344.8 and 345.8 um,
+hsel to hrdata, core_rst_n, hresetn, scan_en,  south   central channel (x 319.0 to
+test_mode, scan_in, scan_out                           327.7 um), M5 and M7
+core_clk, hclk                                 south   fixed at x = 323.3 and 324.4 um,
                                                        M5
 =============================================  ======  ================================
 
-Besides the clocks, the south group is 137 pins in the 9 um between the
-halos of banks 1 and 2. At two tracks apart, M5 and M7 give 163 places there.
+Besides the clocks, the south group is 137 pins in the 8.64 um between the
+halos of banks 1 and 2. At two tracks apart, M5 and M7 give 157 places there.
 
 The reserve in the north-west corner is 10 um wide and 40 um tall (148 row
 pieces). A soft blockage keeps the placer out of it. It holds 8 spare scan
