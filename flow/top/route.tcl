@@ -7,15 +7,6 @@ stage_paths $design
 set stage_start [clock seconds]
 set ::clock_tree_built 1
 open_top_stage $design_dir/4_groute.odb
-
-# Extraction takes via resistance from the technology, which gives none, so
-# the clock trunk's via stacks came out 16 ps faster than at sign-off and
-# the banks' input hold looked 12 ps better. The kit's via figures
-# (set_layer_rc -via, in ohms here) go into the technology first, and the
-# saved database keeps them for the final stage.
-foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $via] setResistance $ohms
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
