@@ -31,7 +31,7 @@ mkdir -p "$out"
 # estimates, and the placed one has no clock tree yet, so clocks stay ideal.
 extracted=1
 for level in "${levels[@]}"; do
-  for file in build/signoff/$level/layout/final.v build/signoff/$level/parasitics/{slow,fast}.spef; do
+  for file in build/signoff/$level/layout/final.v build/signoff/$level/parasitics/{SS,FF}.spef; do
     if [ ! -f "$file" ] || { [ -f "build/$level/final/final.odb" ] && [ "$file" -ot "build/$level/final/final.odb" ]; }; then
       extracted=0
     fi
@@ -44,8 +44,8 @@ if [ $extracted -eq 1 ]; then
   clocks=propagated
   for level in "${levels[@]}"; do
     netlist[$level]=build/signoff/$level/layout/final.v
-    spef[$level,slow]=build/signoff/$level/parasitics/slow.spef
-    spef[$level,fast]=build/signoff/$level/parasitics/fast.spef
+    spef[$level,slow]=build/signoff/$level/parasitics/SS.spef
+    spef[$level,fast]=build/signoff/$level/parasitics/FF.spef
   done
   echo "flat: sign-off's final netlists and extracted parasitics"
 else
