@@ -14,7 +14,9 @@ LISTABLE = ("drc", "timing")
 RAN = re.compile(r"^check (\w+) ran (\d+)$")
 FAILED = re.compile(r"^check (\w+) failed (.+)$")
 FINDING = re.compile(r"^finding ([^\s:]+) (\S+) (.+)$")
-PENDING = re.compile(r"^([^\s:]+)\s+(\S.*)$")
+# Rows of the sign-off command have a colon in their key and never match a
+# finding of the flow, whose keys have none
+PENDING = re.compile(r"^(\S+)\s+(\S.*)$")
 
 
 def read_pending(path):
