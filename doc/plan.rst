@@ -533,10 +533,13 @@ a bank and 132 mW for the engine. The code memory is the accumulators' macro
 and the analysis sets power by macro, so it counts 3 mW and overstates each
 bank by 1.5 mW.
 
-The first placement's estimates exceed both shares. They rest on the default
-activity and on typical-only macro views, and they add the figures above to
-each macro's Liberty power, so they are estimates only. The placement-1
-record gives them and what they leave out.
+The sign-off's analysis at the workload's activity, on typical-only macro
+views, gives the bank 0.21% against its 0.5% and the top 2.78% on VDD and
+3.04% on VSS against its 2.5% (route-2). A bank draws 49 mW from 0.0211 mm2,
+about 2.3 W/mm2, and the top's worst nodes are the banks' centres, so the
+bump pitch and the M8 and M9 straps over the banks are what must change.
+These figures are estimates, because the macros' power is only what their
+Liberty and the figures above give.
 
 Clock tree
 ~~~~~~~~~~
@@ -637,7 +640,6 @@ Threshold voltage mix
 
 Synthesis maps the design to LVT cells and takes SLVT only where LVT cannot
 make the clock, and the layout's repairs may swap to SLVT. SLVT must stay at
-25% of the standard cells or less, taps left out. In placement-1 the bank
-has 5.4% SLVT and the top 20.7%, 7.5% over the engine. The top's share comes
-almost all from its setup repair, so it is the level to watch, and
-placement-2 brings the bank to 6.7%.
+25% of the standard cells or less, taps left out. In route-2 the routed
+bank has 4.7% SLVT and the routed top 14.7%. The top's share comes almost all
+from its repairs after global routing, so it is the level to watch.
