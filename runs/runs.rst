@@ -130,6 +130,24 @@ banks left out, unless a die is named.
      - 0
      - 0
      - die 678.46 x 297.54 um, 55,452 cells
+   * - route-2
+     - bank
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +28.9 ps
+     - 0
+     - +4.0 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, cells 7,022 um2 (64.9% of rows)
+   * - route-2
+     - top
+     - GDS, whole sign-off: hold and IR listed as pending
+     - +40.1 ps
+     - 0
+     - -3.9 ps (FF)
+     - 0 (8,135 tracks over the adjusted capacity, none over the full)
+     - 0
+     - die 635.58 x 316.98 um, 55,768 cells
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -153,3 +171,10 @@ merge, and ran the sign-off command's layout and timing groups on them (record
 route-1). Not run yet: a whole sign-off run of either level (the function and
 logic groups with gate-level simulation, equivalence of the routed netlists
 and crossings), the top's layout groups, and any run of the later revision.
+
+route-2 made the bank 525 rows tall so that the top comes out 2:1, rebuilt
+both levels from the frozen RTL, and made the first whole sign-off runs
+(record route-2). The bank passes every check. The top's runs found four
+faults, of which two were mended (a scan net that kept a port's name, and
+scan_in into the banks, listed as static) and two stand in signoff/pending:
+hold into eleven bank inputs, by up to 3.9 ps at FF, and the static drop.

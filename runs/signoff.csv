@@ -1,0 +1,32 @@
+name,figure,value
+acq_bank,bench_hypotheses,12288
+acq_bank,bench_workload_end_ns,16852
+acq_bank,bench_workload_start_ns,11076
+acq_bank,cell_area_um2,6937.15
+acq_bank,core_area_um2,20789.6
+acq_bank,die_area_um2,21102.3
+acq_bank,excepted_endpoints,4
+acq_bank,exceptions,6
+acq_bank,hold_slack_ns,0.003971
+acq_bank,period_ns,0.678
+acq_bank,power_mw,49.133
+acq_bank,setup_slack_ns,0.028916
+acq_bank,synth_cells,37241
+acq_bank,timed_endpoints,41480
+acq_bank,wire_length_um,284468
+acq_top,bench_hypotheses,12288
+acq_top,bench_workload_end_ns,16852
+acq_top,bench_workload_start_ns,11076
+acq_top,cell_area_um2,8965.87
+acq_top,core_area_um2,200439
+acq_top,die_area_um2,201466
+acq_top,excepted_endpoints,468
+acq_top,exceptions,16
+acq_top,hold_slack_ns,-0.003877
+acq_top,max_delays_ns,5.034
+acq_top,period_ns,0.678
+acq_top,power_mw,427.504
+acq_top,setup_slack_ns,0.040085
+acq_top,synth_cells,48270
+acq_top,timed_endpoints,50058
+acq_top,wire_length_um,659993

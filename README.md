@@ -7,34 +7,38 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top after routing (run route-1)](runs/route-1-top.png)
+![acq_top after routing (run route-2)](runs/route-2-top.png)
 
 ## Targets and results
 
-Nothing is signed off yet. Both levels are routed to GDS, and the sign-off
-command has judged the bank's layout and timing groups and the top's timing
-groups, and flat timing ran across the hierarchy (run route-1). No whole sign-off run has been made at either level.
-The runs are described in `runs/runs.rst`.
+The design is not signed off. The RTL is frozen and the outline is fixed at
+635.58 x 316.98 um. Both levels are routed to GDS, and a whole sign-off run
+has been made on each (run route-2, `runs/route-2.rst`). The bank passes
+every check. The top misses hold into the banks' inputs by up to 3.9 ps at
+FF, its static IR drop limit and three DRC rules of its power grid, and
+these stand in `signoff/pending` with their figures. The figures below come from the sign-off runs of route-2,
+on layouts built by the flow of commit e9ea134 from the RTL of commit
+51452a2, unless the run column says otherwise; `runs/runs.rst` has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +19.3 ps, top +33.5 ps setup slack; flat +3.6 ps | route-1 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | bank +5.2 ps, top +7.2 ps; flat +5.5 ps | route-1 |
-| fabric clock | 2.5 ns | met (top timing groups passed) | route-1 |
-| clock insertion | 640 ps | bank 163 ps; flat 359.6 to 493.0 ps at SS | route-1, flat check |
-| clock skew | 60 ps in a bank, 120 ps across | bank 26 ps; across the engine 119.2 ps spread, 157 ps by the timer's setup skew (pending) | route-1, flat check |
-| port budgets at the port registers | 5% of the period or 30 ps | bank 10.6 ps; top clocks group passed | route-1 |
-| SLVT share | 25% of cells | bank 3.3%, top 15.1% | route-1 |
-| static IR drop, bank | 0.5% per rail | 0.34% | route-1 (sign-off) |
-| static IR drop, top | 2.5% per rail | 1.20% VSS (layout tool estimate) | route-1 |
-| router DRC, LVS | clean | bank clean (DRC, LVS); top router 0 violations | route-1 |
-| bank utilization | 62% of row area at the start | 62.0% floorplan, 65.1% final | route-1 |
-| outline | about 2:1 | 678.46 x 297.54 um (2.28:1); bank 158.22 x 133.11 um | route-1 |
-| cells | about 318,000 | 8 x 37,247 + 48,211 synthesized = 346,187 | synthesis after the timing fixes |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +28.9 ps, top +40.1 ps setup slack; flat +27.0 ps | route-2 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | bank +4.0 ps; top -3.9 ps (pending); flat -2.7 ps (pending) | route-2 |
+| fabric clock | 2.5 ns | met (top slack group) | route-2 |
+| clock insertion | 640 ps | bank 175 ps; flat 368.5 to 486.0 ps at SS | route-2, flat check |
+| clock skew | 60 ps in a bank, 120 ps across | bank 18 ps; across the engine 117.5 ps of spread (142.1 ps by the timer's setup skew, which adds the derates; pending) | route-2, flat check |
+| port budgets at the port registers | 5% of the period or 30 ps | bank 7.8 ps; top clocks group passed | route-2 |
+| SLVT share | 25% of cells | bank 4.7%, top 14.7% | route-2 |
+| static IR drop, bank | 0.5% per rail | 0.21% | route-2 |
+| static IR drop, top | 2.5% per rail | VDD 2.78%, VSS 3.04% (pending) | route-2 |
+| router DRC, kit DRC, LVS | clean | router 0 markers at both levels; kit DRC clean in the bank, 3 rules of the top's power grid failing (pending); LVS clean at both levels | route-2 |
+| bank utilization | 62% of row area at the start | 62.1% floorplan, 64.9% final | route-2 |
+| outline | about 2:1 | 635.58 x 316.98 um (2.005:1, 0.2015 mm2); bank 147.74 x 142.83 um | route-2 |
+| cells | about 318,000 | 8 x 37,247 + 48,270 synthesized = 346,246 | route-2 |
 | hypotheses in real time | 12,288 | 12,288 | testbench, workload run |
 | sample pin to segment buffer | 6 cycles (4 in the base) | 4 cycles by design, not measured at gate level | |
-| netlist equal to RTL | proved | both synthesized netlists proved; routed netlists not yet | equivalence after the timing fixes |
-| testbench and mutants | every run passes, 26 of 30 and 14 of 20 | 12 of 12 runs pass; mutants 27 of 30 and 15 of 20 | sign-off function groups |
+| netlist equal to RTL | proved | synthesized and routed netlists of both levels proved | route-2, CI |
+| testbench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs pass at RTL and gate level; 100% lines and branches at both levels; top 28 of 30 and 16 of 20, bank 30 of 30 and 16 of 20 | route-2 |
 
 The IR and power figures rest on macro views that are typical only, and are
 estimates.
@@ -42,41 +46,57 @@ estimates.
 ## Building and testing
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
-openroad for the pictures, Verilator 5, Python 3, the sign-off command
-`signoff`, and four installed tools for synthesis, layout, simulation and
-equivalence. `tools/README.rst` names those four, with their versions and the
-steps each one runs. Everything is written under `build/`.
+openroad and KLayout for the pictures and the GDS merge, Verilator 5,
+Python 3, the sign-off command `signoff`, and four installed tools for
+synthesis, layout, simulation and equivalence. `tools/README.rst` names
+those four, with their versions and the steps each one runs. Everything is
+written under `build/`.
 
 | command | what it does |
 |---|---|
-| `make synth` | synthesizes the bank, then the top against the slow view of the placed bank |
+| `make synth` | synthesizes the bank, then the top against the slow view of the routed bank |
 | `make pnr-bank` | the bank from floorplan to GDS: power grid, scan, placement, clock tree, routing, fill, GDS merge, views for the top, floorplan check, clock report, picture |
-| `make pnr-top`, `make pnr-top-routed` | the top through placement with its checks, then clock trunk, routing, fill and GDS |
-| `make own-checks` | the project's own checks: four-state reset simulation, scan shift through every chain, flat timing across the hierarchy |
-| `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
+| `make pnr-top`, `make pnr-top-routed` | the top through placement with its checks, then clock trunk, routing, fill, clock report, drop estimate, congestion and layout pictures |
+| `make gds-top`, `make views-top` | the top's GDS with the banks merged in, and its LEF and Liberty for the chip |
+| `make gate-bank`, `make gate-top` | the flow's own results of each level held to `signoff/pending`: router markers, slack, unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets |
 | `make equiv-bank`, `make equiv-top` | proves each synthesized netlist equal to the RTL |
+| `make equiv-bank-final`, `make equiv-top-final` | proves each routed netlist equal to the RTL, with scan held off |
+| `make own-checks` | the project's own checks: four-state reset simulation, scan shift through all 12 chains, flat timing across the hierarchy |
+| `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
 | `make early` | the sign-off command's early checks on the placed designs |
-| `make ci` | what CI runs (`.ci/run` calls it): the sign-off command's lock, design, bench and mutant checks, the flow through routing at both levels, equivalence, the early checks and the reset and scan checks |
-| `make signoff` | rebuilds every level and runs the sign-off command on each |
-| `make handoff` | collects the LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` (the GDS is not collected yet) |
+| `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
+| `make signoff` | rebuilds every level and runs the sign-off command on each, the bank first |
+| `make handoff` | after `make signoff`, collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
+
+The sign-off command is the project's sign-off and is not part of this
+repository. The checks that it does not make are the project's own: the
+scan shift, the four-state reset simulation, flat timing, the clock measures
+(`scripts/clock_report.tcl`), the floorplan check and the gate on the flow's
+results. Each has a target that shows it failing on a broken input
+(`make own-checks-broken`, `make gate-broken`, `make gate-checks-broken`,
+`make equiv-final-broken`).
 
 ## Documents
 
-- `doc/plan.rst`: the specification of the datapath, schedule, floorplan, power grid and clocking
+- `doc/plan.rst`: the specification of the datapath, schedule, floorplan, power grid and clocking, with the RTL freeze
 - `doc/interface.rst`: ports, registers and what is seen at them
 - `doc/integration.rst`: notes for the chip team
 - `doc/design_review.rst`: the faults found in the plan and what covers each
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off runs
 
 ## Open
 
-- No whole sign-off run exists at either level, and the later revision
-  (sample pins on the north edge, 441 ps report budget) has not started.
-- The clock spreads 119.2 ps across the engine at SS, and the timer's setup
-  skew reads 157 ps, against 120 ps (signoff/pending). A later top build
-  repaired the last scan_en slew pin; its sign-off figures are not recorded yet.
-- The bank is 158 um wide at 62% utilization, so the top is 2.28:1, not
-  about 630 x 300 um.
-- Flat timing ran on the routed databases with estimated parasitics only.
-- CI does not yet fail on a router DRC marker or negative slack in the
-  flow's own reports; it relies on the early sign-off and the stage logs.
+- Hold into the banks' inputs at the top misses by up to 3.9 ps at FF in
+  the sign-off, where the flow's own extraction sees +7.9 ps. With the
+  sign-off's parasitics read in, the flow reproduces the miss, so the next
+  step is a scripted hold repair on the routed top against parasitics
+  extracted as the sign-off extracts them.
+- The top's static drop reads 2.78% (VDD) and 3.04% (VSS) against 2.5%, worst
+  at the banks' centres, which draw 49 mW each from 2.3 W/mm2. The bump pitch
+  and the M8 and M9 straps over the banks are the levers.
+- The top's power grid breaks three rules of the kit's DRC deck (M6 and M7
+  maximum width, V6 spacing) in the stacked vias between its M5 and M6 straps
+  and its M8 and M9 straps; the grid must be rebuilt from the top's power
+  stage.
+- The later revision (sample pins on the north edge, 441 ps report budget)
+  has not started.
