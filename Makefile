@@ -25,6 +25,7 @@ TOP_SYNTH := $(BUILD)/acq_top/synth
 include tools/tools.mk
 -include tools/pnr.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # The layout flow may name the bank's slow Liberty view (BANK_SLOW_LIB) and the
 # target that writes it (BANK_VIEWS). The top is then synthesized against it,
