@@ -432,3 +432,38 @@ A record is taken in a cycle with rec_valid and rec_ready, and the record
 outputs hold while rec_valid is 1 and the record is not taken. The bank holds at least
 two records, and the top takes one from each bank at least once in every 8
 cycles, so no record waits longer.
+
+Later revision
+--------------
+
+The later revision (acq_top-eco) is built as an ECO on the routed base top,
+for a chip floorplan with the RF front end to the north and a tracking
+processor that needs the report stream earlier in the cycle. It has the ports,
+registers and protocols described above. The sample pins move to the west half
+of the north edge, and the report stream's budgets go from 339 to 441 ps in and
+out. Each port group gets one more register stage to suit:
+
+* The sample pins are registered in the north-west corner of the top, ahead of
+  the intake's port registers. Only the strobe is reset there, so a sample at
+  the pin in a cycle of the core reset is still dropped, and the first sample
+  after a reset is the same one as in the base.
+* rpt_valid and rpt_data leave from registers at the east pins. These take a
+  report from the queue's output registers only while rpt_valid is 0, and
+  rpt_ready still decides only whether rpt_valid falls. Because the queue side
+  moves a report only into an empty stage, no report can be in flight when the
+  port stalls, and no skid register is needed. All that Report port says holds
+  as before, with reports at most one in two cycles.
+
+Each stage adds one cycle:
+
+==============================================  ====  =====  =====
+latency, cycles                                 base  later  limit
+==============================================  ====  =====  =====
+sample at the pin to its bank's segment buffer  4     5      6
+report into an empty queue to rpt_valid        2     3
+==============================================  ====  =====  =====
+
+The report latency counts from the cycle in which the merge hands the report
+to an empty queue while rpt_valid is 0. The testbench takes the sample latency
+of the revision under test as +sample_latency=N (4 by default) and holds every
+sample to it and to the limit.
