@@ -8,13 +8,13 @@ def = "build/acq_top-eco/final/final.def"
 gds = "build/acq_top-eco/final/final.gds"
 
 # The ECO starts from the routed base top and keeps its clock tree and
-# outline. The sample pins move and the new port registers join existing
-# clock leaves, so pins and clock_tree need exceptions, each with its reason.
+# outline. The sample pins move and the new port registers join clock leaves
+# of the tree, so the ECO fills in this table once its database exists.
 # [frozen]
 # start = "build/acq_top/final/final.def"
 # keep = ["clock_tree", "outline"]
 # except = ["u_sample_pins.*", "u_report_pins.*"]
-# reason = "..."
+# reason = "the sample pin registers join the leaf of the north-west reserve and the report pin registers the leaves at the east pins"
 
 # the hardened bank, placed eight times
 [[macro]]
