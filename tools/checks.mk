@@ -125,3 +125,44 @@ gate-checks-broken: final-bank
 	  echo "FAIL the gate on the bank under broken constraints ended with status $$result"; \
 	  exit 1; \
 	fi
+
+# Sample latency from the pins to each bank's segment buffer: the bench's
+# latency monitor (tb/sample_latency.py) in poppy and Verilator on the RTL,
+# and in poppy on the routed netlists of the bank and the top. A revision
+# with another figure sets SAMPLE_LATENCY.
+SAMPLE_LATENCY ?= 4
+LATENCY_CPUS ?= 0-2
+LATENCY_OUT := $(OWN_CHECKS)/sample_latency
+LATENCY_CASES := tests/cases/sample_latency
+latency_env = SAMPLE_LATENCY=$(SAMPLE_LATENCY) \
+  LATENCY_SIM="$(shell command -v poppy) sim --threads 3 --seed 1 --top acq_tb -nospecify" \
+  LATENCY_VERILATOR="verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -j 3 --output-groups 3 --output-split-cfuncs 1000 --top-module acq_tb"
+
+.PHONY: check-latency check-latency-gates latency-broken
+
+check-latency:
+	$(latency_env) taskset -c $(LATENCY_CPUS) tb/sample_latency.py --out $(LATENCY_OUT) rtl verilator
+
+check-latency-gates:
+	$(latency_env) taskset -c $(LATENCY_CPUS) tb/sample_latency.py --out $(LATENCY_OUT) --tests samples bank top
+
+# Each broken copy of the RTL must fail the check (exit 1) with the
+# monitor's own message: a sample 5 cycles late, and entries that hold the
+# value of the cycle before their sample.
+latency-broken:
+	@status=0; \
+	for case in "extra_stage:takes 5 cycles for sample" "late_values:entry [0-9]* holds .* after the write of sample"; do \
+	  name=$${case%%:*}; out=$(LATENCY_OUT)/broken/$$name; result=0; rm -rf $$out; \
+	  $(LATENCY_CASES)/broken_copy.sh $$name $$out || result=$$?; \
+	  [ $$result -ne 0 ] || $(latency_env) taskset -c $(LATENCY_CPUS) tb/sample_latency.py \
+	    --out $$out --rtl $$out/rtl --tests samples rtl > $$out/check.log 2>&1 || result=$$?; \
+	  [ ! -f $$out/check.log ] || sed 's/^/    /' $$out/check.log; \
+	  if [ $$result -eq 1 ] && grep -q "^SAMPLE LATENCY FAIL .*: bank [0-7] $${case#*:}" $$out/rtl/samples.log; then \
+	    echo "PASS the latency check rejects $$name"; \
+	  else \
+	    echo "FAIL the latency check on $$name ended with status $$result"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
