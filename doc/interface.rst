@@ -58,7 +58,13 @@ idle, starts a frame. A segment that completes sooner is dropped and sets the
 sticky overrun flag (STATUS bit 0). At the nominal cadence every segment starts
 a frame and frames run back to back.
 
-A sample reaches its bank's segment buffer 4 cycles after it is at the pin.
+A sample reaches its bank's segment buffer 4 cycles after it is at the pin. A
+sample at the pin in cycle c is taken at the rising edge that ends cycle c,
+passes the port register, the top's distribution register and the bank's port
+register, and is written into its entry at the edge that ends cycle c+3, so the
+entry holds it from cycle c+4. The entry is number n mod 24 of the half that
+is filling, where n is the sample's number. The later revision may add up to
+two register stages, and 6 cycles is the bound that measurement epochs rest on.
 After a core reset, the first sample taken is the first one at the pin in a
 cycle in which the core is out of reset (see Resets).
 

@@ -333,6 +333,52 @@ a scan chain. Clock gates (ICG cells behind a wrapper, with the test enable on
 scan_en or test_mode) gate the lane groups, the drain and the accumulator
 pipelines while their contexts are idle.
 
+Sample latency check
+--------------------
+
+The interface specification promises that a sample is in its bank's segment
+buffer 4 cycles after it is at the pins, and measurement epochs rest on that
+figure. Nothing at the ports shows it. One more register stage on the whole
+sample path (strobe, values, segment end and frame start) delays every bank's
+frame by a cycle, and every report and every check of the bench stay the same.
+The sign-off's testbench runs at the ports only, and its rules fail a bench that
+reaches inside the design. So we measure the latency with a monitor of our own
+(tb/acq_sample_latency.sv). acq_tb instantiates it only when SAMPLE_LATENCY is
+defined, and the sign-off's builds never define it.
+
+The monitor watches, in each bank, the enable pin of every entry's clock gate
+and the entry's eight flops. Both keep the RTL's names through synthesis and
+layout, because the clock gate is a kit cell that the RTL instantiates and
+synthesis records which flop holds each register bit, with its output pin and
+polarity. For a netlist, tb/sample_latency.py writes the monitor's references
+from that record and checks every one against the routed netlist, so a name
+that the layout changed stops the run rather than leaving the monitor
+unconnected.
+
+Every sample taken at the pins is expected once in every bank. The k-th write
+after a core reset must load entry k mod 24 of the half that is filling, the
+entry must hold the sample's value in the next cycle, and the count of cycles
+must equal the expected figure (+sample_latency=N, 4 by default). A write with
+no sample on the way, two entries written at once, a sample not written within
+6 cycles and a figure above 6 all fail the run. A core reset drops the samples
+in flight, and a cycle in which all 48 enables are open is the bank's own reset
+and is skipped. A revision that adds stages sets SAMPLE_LATENCY in make.
+
+========================  ============================================  ====================
+target                    runs                                          result
+========================  ============================================  ====================
+make check-latency        systems, samples and core_reset on the RTL,   4 cycles in every
+                          in the simulator and in Verilator             bank
+make check-latency-gates  samples on the routed bank under the top's    4 cycles in every
+                          RTL, and on the routed top                    bank
+make latency-broken       samples on two broken copies of the RTL       both rejected
+                          (tests/cases/sample_latency)
+========================  ============================================  ====================
+
+With one stage added the monitor reads 5 cycles in every bank while the bench
+passes everything else, and with the values one stage behind their strobe it
+finds each entry holding the pins' value of the cycle before.
+
 Physical plan
 -------------
 

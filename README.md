@@ -36,7 +36,7 @@ on layouts built by the flow of commit e9ea134 from the RTL of commit
 | outline | about 2:1 | 635.58 x 316.98 um (2.005:1, 0.2015 mm2); bank 147.74 x 142.83 um | route-2 |
 | cells | about 318,000 | 8 x 37,247 + 48,270 synthesized = 346,246 | route-2 |
 | hypotheses in real time | 12,288 | 12,288 | testbench, workload run |
-| sample pin to segment buffer | 6 cycles (4 in the base) | 4 cycles by design, not measured at gate level | |
+| sample pin to segment buffer | 6 cycles (4 in the base) | 4 cycles in every bank, on the RTL and on the routed netlists of both levels | own check |
 | netlist equal to RTL | proved | synthesized and routed netlists of both levels proved | route-2, CI |
 | testbench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs pass at RTL and gate level; 100% lines and branches at both levels; top 28 of 30 and 16 of 20, bank 30 of 30 and 16 of 20 | route-2 |
 
@@ -62,6 +62,7 @@ written under `build/`.
 | `make equiv-bank`, `make equiv-top` | proves each synthesized netlist equal to the RTL |
 | `make equiv-bank-final`, `make equiv-top-final` | proves each routed netlist equal to the RTL, with scan held off |
 | `make own-checks` | the project's own checks: four-state reset simulation, scan shift through all 12 chains, flat timing across the hierarchy |
+| `make check-latency`, `make check-latency-gates` | the sample latency from the pins to each bank's segment buffer, on the RTL in the simulator and in Verilator, then on the routed netlists of the bank and the top |
 | `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
 | `make early` | the sign-off command's early checks on the placed designs |
 | `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
@@ -71,10 +72,10 @@ written under `build/`.
 The sign-off command is the project's sign-off and is not part of this
 repository. The checks that it does not make are the project's own: the
 scan shift, the four-state reset simulation, flat timing, the clock measures
-(`scripts/clock_report.tcl`), the floorplan check and the gate on the flow's
-results. Each has a target that shows it failing on a broken input
-(`make own-checks-broken`, `make gate-broken`, `make gate-checks-broken`,
-`make equiv-final-broken`).
+(`scripts/clock_report.tcl`), the floorplan check, the gate on the flow's
+results and the sample latency. Each has a target that shows it failing on a
+broken input (`make own-checks-broken`, `make gate-broken`,
+`make gate-checks-broken`, `make equiv-final-broken`, `make latency-broken`).
 
 ## Documents
 
