@@ -10,7 +10,7 @@ ECO_SDC_ALL := $(ECO_SDC) $(ECO)/constraints/acq_top_crossings.sdc $(ECO)/constr
 # Listed by designs/acq_top-eco.json, so read only once the copy exists
 eco_files = $(call design_files,acq_top-eco)
 
-.PHONY: eco-top synth-top-eco equiv-top-eco
+.PHONY: eco-top synth-top-eco equiv-top-eco check-latency-eco
 
 # patched copies of rtl/, tb/ and the top's constraints
 eco-top:
@@ -26,3 +26,9 @@ synth-top-eco: eco-top $(BANK_VIEWS)
 equiv-top-eco: synth-top-eco
 	@$(call prove_synthesis,acq_top,$(ECO)/synth,$(eco_files),acq_bank)
 	@tail -n 2 $(ECO)/synth/equiv.log
+
+# The sample latency monitor on the revision's RTL, held to its own figure,
+# which the bench runs of designs/acq_top-eco.json also carry
+check-latency-eco: SAMPLE_LATENCY := 5
+check-latency-eco: eco-top
+	$(latency_env) taskset -c $(LATENCY_CPUS) tb/sample_latency.py --out $(ECO)/sample_latency --rtl $(ECO)/rtl rtl
