@@ -462,14 +462,14 @@ out. Each port group gets one more register stage to suit:
 
 Each stage adds one cycle:
 
-==============================================  ====  =====  =====
-latency, cycles                                 base  later  limit
-==============================================  ====  =====  =====
-sample at the pin to its bank's segment buffer  4     5      6
-report into an empty queue to rpt_valid        2     3
-==============================================  ====  =====  =====
+==============================================  ====  =====
+latency, cycles                                 base  later
+==============================================  ====  =====
+sample at the pin to its bank's segment buffer  4     5
+report into an empty queue to rpt_valid         2     3
+==============================================  ====  =====
 
-The report latency counts from the cycle in which the merge hands the report
-to an empty queue while rpt_valid is 0. The testbench takes the sample latency
-of the revision under test as +sample_latency=N (4 by default) and holds every
-sample to it and to the limit.
+A sample at the pin in cycle c is therefore held by its entry from cycle c+5
+in the later revision. The report latency counts from the cycle in which the
+merge hands the report to an empty queue while rpt_valid is 0. The testbench's
+latency monitor is given the revision's sample figure as +sample_latency=N.
