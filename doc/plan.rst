@@ -554,11 +554,43 @@ pins, so the top can reach them from above anywhere. The M5 pitch is tight
 because the bank's share of the drop is only 3.5 mV and rows that end at a
 macro halo are fed from one side.
 
-The top repeats the bank's grid in the spine and channels, and lays an M8
-and M9 mesh of 1.6 um straps, 8 um apart on each net, over the whole die.
-Stacked vias take every M9 strap down to the M6 pins of the bank it crosses.
-The channels' short M6 pieces seldom meet an M9 strap, so their M5 straps
-also climb to every M8 strap that crosses them.
+The top repeats the bank's rails and M5 and M6 straps in the spine and
+channels, and lays M7, M8 and M9 straps over the whole die, banks included.
+Each layer joins only the next, so no stacked via leaves a pad on M6 or M7,
+and the V6 cuts stand 78 nm apart (46 nm between cuts, against the deck's 45).
+The grid is sized from the banks' current and from the way the drop analysis
+draws it.
+
+A bank takes 49 mW on the workload (the bank's sign-off, route-2), which is
+70 mA at 0.70 V, and the eight draw 393 mW of the top's 428 mW. The analysis
+draws a bank's current at the middle of each of its M6 supply pins, 26 a net
+across the bank, about 2.7 mA each. In route-2 the nearest M9 stack stood
+6.4 um from that point, and 0.288 um of M6 over that length (8.4 ohm) lost
+17.8 mV of the 19.5 mV at g_bank[4]. So the new grid puts a strap of each
+net on every bank's centre line, on M7 and on M9, and M8 straps over the
+banks' VDD pins:
+
+=====  =========  ==========================  ====================================
+layer  width      pitch (each net)            placed
+=====  =========  ==========================  ====================================
+M7     0.544 um   10.57 um, 1/15 of the       a VDD and a VSS strap 0.35 um either
+                  158.54 um column pitch      side of each bank's centre line
+M8     0.85 um    2.7 um, half the banks'     VDD on the mean phase of both bank
+                  5.4 um pin pitch            rows' VDD pins
+M9     1.6 um     7.93 um, 1/20 of the        a pair 1.4 um either side of each
+                  column pitch                bank's centre line
+=====  =========  ==========================  ====================================
+
+Each M7 strap meets every M6 pin of its net that it crosses through 28 V6
+cuts (0.29 ohm, 0.8 mV at 2.7 mA), and each M7 to M8 and M8 to M9 crossing
+has 40 and 98 cuts. An M7 pair blocks about 22 of the 165 M7 tracks in each
+10.57 um, which the spine's vertical wiring can spare.
+
+The bumps stay at 40 um on each rail, with 16 um pads and VSS offset by half
+a pitch in both directions, so each rail has about 13 bumps over a bank's
+0.0211 mm2 and one within 20 um of every point of the die. A pad covers two
+M9 straps of its net, and each bump is modelled as four source points on
+each of them across the pad, not as one point.
 
 The drops of the two levels add, so the 3% allowed on each rail is split:
 
@@ -570,22 +602,20 @@ top                    2.5%     17.5 mV         bumps to the bank pins and the t
 bank                   0.5%     3.5 mV          M6 pins to the bank's cells
 =====================  =======  ==============  ====================================
 
-The top is fed from bumps on M9 at a pitch of 50 um or less on each rail. The
-analysis uses 40 um and 16 um pads, with the VSS bumps offset by half a pitch.
-A pad covers two straps of its net, and each bump is modelled as four source
-points on each of them across the pad, not as one point. For the analysis,
-each 256x128 macro counts 3 mW and the context macro 1.5 mW, which is 16.5 mW
-a bank and 132 mW for the engine. The code memory is the accumulators' macro
-and the analysis sets power by macro, so it counts 3 mW and overstates each
-bank by 1.5 mW.
+The bumps' pitch may be 50 um or less. For the flow's own estimate, each
+256x128 macro counts 3 mW and the context macro 1.5 mW, which is 16.5 mW a
+bank. The sign-off's analysis runs at the workload's activity on
+typical-only macro views, so its figures are estimates too.
 
-The sign-off's analysis at the workload's activity, on typical-only macro
-views, gives the bank 0.21% against its 0.5% and the top 2.78% on VDD and
-3.04% on VSS against its 2.5% (route-2). A bank draws 49 mW from 0.0211 mm2,
-about 2.3 W/mm2, and the top's worst nodes are the banks' centres, so the
-bump pitch and the M8 and M9 straps over the banks are what must change.
-These figures are estimates, because the macros' power is only what their
-Liberty and the figures above give.
+=========  ============  ============  ============  =======================
+rail       top           bank          sum           run
+=========  ============  ============  ============  =======================
+VDD        2.78%         0.21%         2.99%         route-2, old grid
+VSS        3.04%         0.21%         3.25%         route-2, old grid
+VDD        0.80%                                     route-2's powers on the
+                                                     new grid, OpenROAD
+VSS        0.97%                                     the same
+=========  ============  ============  ============  =======================
 
 Clock tree
 ~~~~~~~~~~
@@ -620,6 +650,19 @@ skew across the engine            120 ps      the spine's registers balanced to 
                                               banks' flops through the hub's chain
 top register to bank register     25 ps       assumed by the bank's port budgets
 ================================  ==========  =======================================
+
+The skew across the engine is measured as the spread of core_clk's
+propagated arrival at SS, without the 5% derates, over every register and
+memory clock pin of the flat engine (the top's 11,652 registers and each
+bank's 9,812 registers and 6 memories), and the same spread within each
+bank. The derates are left out because the slack checks already carry them.
+Flat timing (make check-flat) judges it on the sign-off's parasitics and
+prints the timer's derated setup skew beside it. Route-2 gives 65.5 ps
+across the engine, 47.5 ps within each bank and 20.5 ps over the top's
+registers, against a derated 142.1 ps. The top's registers arrive at 422.7
+to 443.2 ps, inside the banks' registers' 397.4 to 462.9 ps, so the hub's
+chain already balances the two, and the memories' 30 ps lead sets the early
+end.
 
 hclk has a small tree of its own for its 458 flops, in the AHB slave and the
 hclk halves of the queues. It is not balanced against core_clk, since the

@@ -169,4 +169,58 @@ if {!$propagated} {
   }
 }
 
+# Spread of core_clk over the engine: propagated arrival at every register
+# and memory clock pin, the top's and each bank's, with the derates taken
+# off because the slack checks carry them. It is judged at the slow corner
+# and reported at the fast one.
+set engine_spread_limit 120.0
+set bank_spread_limit 60.0
+proc spread_verdict {ok text} {
+  global corner
+  if {$corner eq "slow"} {
+    verdict $ok $text
+  } else {
+    puts "NOTE $text"
+  }
+}
+if {$propagated} {
+  unset_timing_derate
+  set groups [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set group top
+    regexp {^(g_bank\[\d\])} $name -> group
+    set kind [expr {[string match "fakeram*" [get_property [get_cells -of_objects $pin] ref_name]] ? "memory" : "register"}]
+    dict lappend groups $group [list $arrival $kind $name]
+  }
+  set all {}
+  foreach group [lsort [dict keys $groups]] {
+    set items [lsort -real -index 0 [dict get $groups $group]]
+    set all [concat $all $items]
+    set parts {}
+    foreach kind {register memory} {
+      set arrivals [lmap item $items {expr {[lindex $item 1] eq $kind ? [lindex $item 0] : [continue]}}]
+      if {[llength $arrivals]} {
+        lappend parts [format "%d %s pins %.1f to %.1f ps (mean %.1f)" [llength $arrivals] $kind \
+          [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+      }
+    }
+    puts [format "$label spread %-10s %.1f ps: %s" $group [expr {[lindex $items end 0] - [lindex $items 0 0]}] [join $parts {, }]]
+    if {$group ne "top"} {
+      spread_verdict [expr {[lindex $items end 0] - [lindex $items 0 0] <= $bank_spread_limit}] [format \
+        "$label bank spread %s: %.1f ps within %.0f ps" $group [expr {[lindex $items end 0] - [lindex $items 0 0]}] $bank_spread_limit]
+    }
+  }
+  set all [lsort -real -index 0 $all]
+  lassign [lindex $all 0] early - early_pin
+  lassign [lindex $all end] late - late_pin
+  spread_verdict [expr {[llength $all] > 0 && $late - $early <= $engine_spread_limit}] [format \
+    "$label engine spread: %.1f ps within %.0f ps over %d clock pins, from %.1f ps at %s to %.1f ps at %s" \
+    [expr {$late - $early}] $engine_spread_limit [llength $all] $early $early_pin $late $late_pin]
+}
+
 exit [expr {$failed > 0}]

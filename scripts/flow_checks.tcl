@@ -192,7 +192,9 @@ design_check timing {
   if {![file exists $spef] || [older $spef $final_dir/final.odb]} {
     error "no parasitics from the final database ($spef)"
   }
-  read_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
   foreach scene [sta::scenes] {
     set name [$scene name]
     set mode [sta::scene_mode_name $scene]

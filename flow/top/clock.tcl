@@ -50,6 +50,14 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
+# One extraction for every scene, each mode's corners included, since a
+# file read for one corner leaves the other modes' scenes unannotated
+proc read_scene_parasitics {spef} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+}
+
 # A trunk cell centred on a point, legalized later
 proc trunk_buffer {name master_name x y} {
   set block [ord::get_db_block]

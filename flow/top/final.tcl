@@ -1,4 +1,4 @@
-# acq_top final database: fill, the router's own checks, the files for sign-off
+# acq_top filled database ahead of the last hold repair
 
 source [file dirname [info script]]/../common/load.tcl
 source [file dirname [info script]]/settings.tcl
@@ -11,21 +11,17 @@ open_top_stage $design_dir/5_route.odb
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-puts "final: [count_router_markers $design_dir/final_drc.rpt] router violations"
-puts "final: [count_wiring_faults] wiring faults"
-puts "final: [check_antennas -report_file $design_dir/final_antennas.rpt] antenna violations"
 
 # The database and the DEF go out before extraction, which drops the
 # router's patches
-file mkdir $design_dir/final
-write_db $design_dir/final/final.odb
-write_def $design_dir/final/final.def
-write_verilog $design_dir/final/final.v
+write_db $design_dir/6_fill.odb
+write_def $design_dir/6_fill.def
 
-extract_routed $design_dir/final/final.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $design_dir/6_fill.spef.flow
+read_scene_parasitics $design_dir/6_fill.spef.flow
 report_clock_tree_summary
-report_timing_corners "final"
+report_timing_corners "filled, the router's extraction"
 report_row_utilization
 report_vt_mix
-report_design_area
-puts "stage final: [expr {[clock seconds] - $stage_start}] s"
+puts "stage 6_fill: [expr {[clock seconds] - $stage_start}] s"

@@ -46,11 +46,21 @@ set core_clock core_clk
 # activity in the bench's workload test, a clock tree, and its memories at
 # their Liberty power. The top's own cells run at top_activity, the mean of
 # the top's registers in the same test, rounded well up.
+# M7 and M9 pairs on each bank's centre line and at a fraction of the bank
+# columns' pitch, M8 pairs over the banks' M6 pins at half their pitch
+set m7_width 0.544
+set m7_gap 0.7
+set m7_per_column 15
+set m8_width 0.85
+set bank_pin_pitch 5.4
+set m9_width 1.6
+set m9_gap 2.8
+set m9_per_column 20
 set supply_volts 0.70
 set ir_drop_limit_pct 2.5
 set bump_pitch 40.0
 set bump_size 16.0
-set bank_watts 0.060
+set bank_watts 0.049
 set top_activity 0.05
 
 # placement
@@ -83,6 +93,14 @@ set clock_limits {skew 120.0}
 # timing repair after the tree, in ps
 set setup_margin 5
 set hold_margin 5
+
+# The banks' registers arrive on average this much before their latest
+# flop, which their views give (route-2: 9.9 ps at SS), in ps
+set bank_register_tail 10.0
+
+# The last hold repair times on the sign-off's extraction, and its margin
+# covers the new nets, which it sees only as estimates
+set eco_hold_margin 6
 
 # routing and fill
 set routed_repair_rounds 3

@@ -1,0 +1,110 @@
+# acq_top hold repair on the filled database, timed on the parasitics that
+# OpenROAD extracted from its DEF as the sign-off does, then the router's
+# checks and the files for sign-off
+
+source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock.tcl
+stage_paths $design
+
+# mean arrival at the top's registers at the slow corner, midway between
+# early and late, as the banks' side is counted
+proc register_arrival_midway {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      set sum [expr {$sum + [clock_pin_arrival $pin slow]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# worst setup and hold of the paths into the banks and out of them
+proc report_bank_paths {label} {
+  global bank_master
+  set banks [get_cells -filter "ref_name == $bank_master" *]
+  set inputs [get_pins -of_objects $banks -filter "direction == input"]
+  foreach {name delay} {setup max hold min} {
+    set into [find_timing_paths -to $inputs -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set from [find_timing_paths -from $banks -path_delay $delay -group_path_count 1 -sort_by_slack]
+    puts [format "bank paths (%s): %s into the banks %.1f ps, out of them %.1f ps" $label $name \
+      [get_property [lindex $into 0] slack] [get_property [lindex $from 0] slack]]
+  }
+}
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+open_top_stage $design_dir/6_fill.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The incremental session opens before the parasitics are read, so that
+# the repair times on them and not on the router's estimate
+follow_edits
+read_scene_parasitics $design_dir/6_fill.spef
+report_timing_corners "filled, extracted as at sign-off"
+report_bank_paths "before the trim"
+
+# Trim of the hub's chain at the slow corner. The placement's estimate
+# balances the top's registers against the banks' latest flops, but the
+# extracted tree over the spine comes out faster than estimated, and the
+# banks' registers arrive on average bank_register_tail before their latest.
+# Buffers go in ahead of the chain until the top's registers meet the
+# banks' registers' mean.
+set slow_lib [lindex $::env(EXTRA_LIBS_SLOW) 0]
+set banks {}
+set bank_sum 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set pin [get_pins [$inst getName]/$core_clock]
+    set slew [get_property $pin slew_max_rise]
+    set bank_sum [expr {$bank_sum + [clock_pin_arrival $pin slow] + [block_insertion $slow_lib $core_clock $slew]}]
+    lappend banks $inst
+  }
+}
+set bank_mean [expr {$bank_sum / [llength $banks] - $bank_register_tail}]
+set register_mean [register_arrival_midway $core_clock]
+set chain_head [[[ord::get_db_block] findInst clock_hub] findITerm A]
+while {[string match "clock_pad*" [[[driver_iterm [$chain_head getNet]] getInst] getName]]} {
+  set chain_head [[[driver_iterm [$chain_head getNet]] getInst] findITerm A]
+}
+set pad [[driver_iterm [[[[ord::get_db_block] findInst clock_hub] findITerm A] getNet]] getInst]
+set pad_delay [expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise] - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+set trims [expr {max(0, int(round(($bank_mean - $register_mean) / $pad_delay)))}]
+puts [format "trim: banks' registers at %.1f ps, the top's at %.1f ps, %d buffers of %.1f ps ahead of the chain" \
+  $bank_mean $register_mean $trims $pad_delay]
+release_trunk
+lassign [iterm_location $chain_head] x y
+for {set trim 0} {$trim < $trims} {incr trim} {
+  set buffer [insert_buffer -buffer_cell $pad_master -load_pins [get_pins [iterm_pin_name $chain_head]] \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_trim -net_name clock_trim]
+  set chain_head [[[ord::get_db_block] findInst [get_name $buffer]] findITerm A]
+  set_dont_touch $buffer
+}
+hold_trunk
+puts [format "trim: the top's registers at %.1f ps" [register_arrival_midway $core_clock]]
+report_bank_paths "after the trim"
+
+# hold at the fast corner in both modes, with a margin for the new nets,
+# which are timed on estimates until they are routed
+repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: [follow_edits -detailed]"
+global_route -end_incremental
+puts "eco: [mend_routes] markers left after the last mends"
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+puts "final: [count_router_markers $design_dir/final_drc.rpt] router violations"
+puts "final: [count_wiring_faults] wiring faults"
+puts "final: [check_antennas -report_file $design_dir/final_antennas.rpt] antenna violations"
+
+file mkdir $design_dir/final
+write_db $design_dir/final/final.odb
+write_def $design_dir/final/final.def
+write_verilog $design_dir/final/final.v
+report_clock_tree_summary
+report_row_utilization
+report_vt_mix
+report_design_area
+puts "stage final: [expr {[clock seconds] - $stage_start}] s"
