@@ -68,7 +68,7 @@ check_floorplan = $(STAMP) -l $(1)/logs/check_floorplan.log $(1)/stamps/check_fl
     env $(3) CHECK_LEVEL=$(2) CHECK_DB=$(1)/2_place.odb $(PNR) scripts/check_floorplan.tcl'
 
 .PHONY: floorplan-bank power-bank place-bank views-bank check-bank picture-bank ir-bank
-.PHONY: cts-bank groute-bank route-bank final-bank clock-bank
+.PHONY: cts-bank groute-bank route-bank final-bank timing-bank clock-bank
 .PHONY: floorplan-top power-top place-top check-top picture-top ir-top pnr-bank pnr-top
 
 floorplan-bank: synth-bank
@@ -99,6 +99,15 @@ views-bank: final-bank
 	$(call pnr_stage,$(BANK_DIR),views_fast,$(BANK_DIR)/final/final.odb $(BANK_SDC) $(SDC_SOURCES),$(bank_env) CORNER=fast,flow/bank/abstract.tcl)
 	$(call pnr_stage,$(BANK_DIR),views_typical,$(BANK_DIR)/final/final.odb $(BANK_SDC) $(SDC_SOURCES),$(bank_env) CORNER=typical,flow/bank/abstract.tcl)
 
+# the final database timed on parasitics extracted in OpenROAD from its DEF,
+# as the sign-off extracts them, beside the router's own
+timing-bank: final-bank
+	$(STAMP) -l $(BANK_DIR)/logs/extract_final.log $(BANK_DIR)/stamps/extract_final $(BANK_DIR)/final/final.def \
+	  scripts/extract_parasitics.tcl flow/common/platform.tcl -- env EXTRACT_DEF=$(BANK_DIR)/final/final.def \
+	  EXTRACT_SPEF=$(BANK_DIR)/final/final.rcx.spef taskset -c $(BANK_CPUS) $(OPENROAD) -no_init -threads 1 -exit scripts/extract_parasitics.tcl
+	$(call bank_stage,timing,$(BANK_DIR)/final/final.odb $(BANK_DIR)/final/final.rcx.spef $(BANK_DIR)/final/final.spef \
+	  $(BANK_SDC) $(BANK_SHIFT_SDC) $(SDC_SOURCES) flow/bank/settings.tcl,flow/bank/timing.tcl)
+
 check-bank: place-bank
 	$(call check_floorplan,$(BANK_DIR),bank,$(bank_env))
 
@@ -117,7 +126,7 @@ picture-bank: final-bank
 ir-bank: place-bank
 	$(call pnr_stage,$(BANK_DIR),ir,$(BANK_DIR)/2_place.odb $(BANK_SDC) flow/bank/settings.tcl,$(bank_env),flow/bank/ir.tcl)
 
-pnr-bank: place-bank check-bank ir-bank cts-bank groute-bank route-bank final-bank views-bank clock-bank picture-bank
+pnr-bank: place-bank check-bank ir-bank cts-bank groute-bank route-bank final-bank timing-bank views-bank clock-bank picture-bank
 
 floorplan-top: synth-top views-bank
 	$(call pnr_stage,$(TOP_DIR),1_floorplan,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(SDC_SOURCES) $(BANK_LEF) $(BANK_SLOW) flow/top/settings.tcl,$(top_env),flow/top/floorplan.tcl)
@@ -140,6 +149,8 @@ ir-top: place-top
 pnr-top: place-top check-top picture-top ir-top
 
 # names that the Makefile reads
+BANK_LAYOUT := pnr-bank
+TOP_LAYOUT = pnr-top pnr-top-routed gds-top views-top
 PNR_ALL := pnr-bank pnr-top
 BANK_VIEWS := views-bank
 BANK_SLOW_LIB := $(BANK_SLOW)

@@ -12,7 +12,7 @@ BANK_GDS := $(BANK_DIR)/final/final.gds
 top_stage = $(STAMP) -l $(TOP_DIR)/logs/$(1).log $(TOP_DIR)/stamps/$(1) $(2) $(3) $(TOP_FLOW) -- \
   env $(top_env) PNR_HOOKS=$(TOP_HOOKS) taskset -c $(TOP_CPUS) $(PNR) $(3)
 
-.PHONY: cts-top groute-top route-top final-top gds-top picture-routed-top ir-final-top pnr-top-routed
+.PHONY: cts-top groute-top route-top fill-top extract-fill-top hold-repair-top final-top gds-top picture-routed-top ir-final-top pnr-top-routed
 
 cts-top: place-top
 	$(call top_stage,3_cts,$(TOP_DIR)/2_place.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/cts.tcl)
@@ -23,8 +23,26 @@ groute-top: cts-top
 route-top: groute-top
 	$(call top_stage,5_route,$(TOP_DIR)/4_groute.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/route.tcl)
 
-final-top: route-top
-	$(call top_stage,final,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/final.tcl)
+fill-top: route-top
+	$(call top_stage,6_fill,$(TOP_DIR)/5_route.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/final.tcl)
+
+# Parasitics of the filled and of the final database, extracted in OpenROAD
+# from the DEF as the sign-off extracts them. The last hold repair times on
+# the first, and the gate and the timing report on the second.
+# $(call extract_top,NAME,DEF,SPEF)
+extract_top = $(STAMP) -l $(TOP_DIR)/logs/$(1).log $(TOP_DIR)/stamps/$(1) $(2) $(BANK_LEF) scripts/extract_parasitics.tcl \
+  flow/common/platform.tcl -- env EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) EXTRA_LEFS=$(BANK_LEF) \
+  taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -threads 1 -exit scripts/extract_parasitics.tcl
+
+extract-fill-top: fill-top
+	$(call extract_top,extract_fill,$(TOP_DIR)/6_fill.def,$(TOP_DIR)/6_fill.spef)
+
+hold-repair-top: extract-fill-top
+	$(call top_stage,final,$(TOP_DIR)/6_fill.odb $(TOP_DIR)/6_fill.spef $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/eco_hold.tcl)
+
+final-top: hold-repair-top
+	$(call extract_top,extract_final,$(TOP_FINAL)/final.def,$(TOP_FINAL)/final.spef)
+	$(call top_stage,timing,$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/top/timing.tcl)
 
 # the bank's layout comes from its own GDS, after the kit's cells
 gds-top: final-top
