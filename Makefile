@@ -61,10 +61,23 @@ sim:
 	tail -n 3 $(SIM)/$(TEST).log
 	grep -q '^BENCH PASS' $(SIM)/$(TEST).log && ! grep -q '^BENCH FAIL' $(SIM)/$(TEST).log
 
-# Sign-off of both levels, the bank first since the top reads its result.
-signoff: all $(SIGNOFF_INPUTS)
-	signoff run signoff/acq_bank.toml
-	signoff run signoff/acq_top.toml
+# Sign-off of both levels, then the project's own checks on what they
+# judged. The bank's run may go beside the top's layout (make -j 2), and the
+# top's follows it, since it reads the bank's result, so that one whole
+# sign-off runs at a time. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-bank signoff-top project-checks
+signoff: project-checks
+
+signoff-bank: synth-bank $(BANK_LAYOUT)
+	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: signoff-bank synth-top $(TOP_LAYOUT) $(SIGNOFF_INPUTS)
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+project-checks: signoff-top
+	$(MAKE) $(PROJECT_CHECKS)
 
 # Constraints and taps before routing, on the placed DEF where the layout flow
 # names one (BANK_EARLY, TOP_EARLY), else on the synthesized netlist.
@@ -89,11 +102,12 @@ handoff: signoff
 clean:
 	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)
 
-# Every landing, in two lanes side by side. The function lane runs lock,
+# Every landing, in lanes side by side. The function lane runs lock,
 # design, bench, coverage and mutants on cores of its own. The layout lane
-# runs the flow at full size through routing at both levels, each level's
-# gate on the flow's own results, equivalence of the synthesized and final
-# netlists, the early sign-off on what was placed, and the project's reset
+# runs the flow at full size through routing at both levels. Once the bank
+# is routed, its gate on the flow's own results, the equivalence of its
+# synthesized and final netlists and its early sign-off go beside the top's
+# layout, which is followed by the same for the top and the project's reset
 # and scan checks. The layout keeps the flow's default thread count, so that
 # CI repeats the recorded runs exactly. scripts/ci_steps runs each step,
 # keeps going, and fails at the end if any step failed.
@@ -108,18 +122,24 @@ ci:
 	  "top function" "signoff run signoff/acq_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function" \
 	  > $(CI_OUT)/function.log 2>&1 & function_lane=$$!; \
 	layout_status=0; \
+	scripts/ci_steps "bank layout" "$(MAKE) pnr-bank" || layout_status=$$?; \
 	scripts/ci_steps \
-	  "bank layout" "$(MAKE) pnr-bank" \
 	  "bank gate" "$(MAKE) gate-bank gate-broken gate-checks-broken GATE_CPUS=7-10" \
 	  "bank equivalence" "$(MAKE) equiv-bank equiv-bank-final equiv-final-broken EQUIV_CPUS=7-10" \
-	  "bank early" "signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
+	  "bank early" "taskset -c 7-10 signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
+	  > $(CI_OUT)/bank-checks.log 2>&1 & bank_lane=$$!; \
+	scripts/ci_steps \
 	  "top layout" "$(MAKE) pnr-top pnr-top-routed" \
 	  "top gate" "$(MAKE) gate-top GATE_CPUS=7-10" \
 	  "top equivalence" "$(MAKE) equiv-top equiv-top-final EQUIV_CPUS=7-10" \
 	  "top early" "signoff run signoff/acq_top.toml -j 4 --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
 	  "reset and scan checks" "$(MAKE) check-reset-x check-scan" || layout_status=$$?; \
+	bank_status=0; \
+	wait $$bank_lane || bank_status=$$?; \
+	echo "=== bank checks"; \
+	cat $(CI_OUT)/bank-checks.log; \
 	function_status=0; \
 	wait $$function_lane || function_status=$$?; \
 	echo "=== function lane"; \
 	cat $(CI_OUT)/function.log; \
-	[ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ]
+	[ $$layout_status -eq 0 ] && [ $$bank_status -eq 0 ] && [ $$function_status -eq 0 ]
