@@ -166,3 +166,34 @@
      .rpt_valid    (rpt_valid),
      .rpt_ready    (rpt_ready),
      .rpt_data     (rpt_data)
+--- a/tb/acq_tb.sv
++++ b/tb/acq_tb.sv
+@@ -116,6 +116,7 @@
+   int sample_gap = SEGMENT;
+   int gap_once = 0;
+   bit stray_sample = 0;
++  bit boundary_stray = 0;
+   longint sample_count = 0;
+   longint last_frame_latch = -1;
+   logic [3:0] segment_i [SEGMENT];
+@@ -207,6 +208,12 @@
+       default: rpt_ready <= ($urandom % 100) < ready_percent;
+     endcase
+ 
++    // a stray strobe in the last cycle of each core reset pulse, to be dropped
++    if (boundary_stray && cycle == release_cycle + 3) begin
++      boundary_stray = 0;
++      stray_sample = 1;
++    end
++
+     // sample port; the values between strobes are noise the core must ignore
+     smp_valid <= 1'b0;
+     smp_i <= 4'($urandom);
+@@ -745,6 +752,7 @@
+     core_rst_n = 1'b1;
+     release_cycle = cycle;
+     valid_quiet_to = cycle + 5;
++    boundary_stray = 1;
+     staged_known = 0;
+     note($sformatf("core_rst_n low for %0d cycles, from cycle %0d to %0d", width, reset_assert_cycle, release_cycle));
+   endtask
