@@ -1,0 +1,28 @@
+# acq_top-eco settings: the base top's, and what the revision adds
+
+source [file dirname [info script]]/../top/settings.tcl
+
+# sample pins on the north edge over the reserve, west to east
+set sample_ports {smp_valid smp_i[3] smp_i[2] smp_i[1] smp_i[0] smp_q[3] smp_q[2] smp_q[1] smp_q[0]}
+set sample_pin_layer M5
+set sample_pin_start 1.5
+set sample_pin_pitch 1.0
+set sample_registers {u_sample_pins.*}
+set reserve_clock_net clock_reserve
+set spare_flop_pattern spare_flop_*
+
+# a buffer for each input port that a copied cone reads, and a copy of
+# a copied gate for its loads beyond this reach, in um
+set far_load_reach 150.0
+set port_buffer_master BUFx4f_ASAP7_75t_L
+
+# New registers join the nearest ungated leaves of the registers' tree,
+# at most this many on one leaf, so that no leaf buffer's slew moves far.
+set leaf_added_sinks 4
+
+# Cells of the base that the sweep never removes, however dead
+set kept_patterns {spare_* clock_* clkbuf_* scan_enable_tree_*}
+
+# repairs after the edit, in ps
+set eco_setup_margin 5
+set eco_hold_margin 6
