@@ -159,3 +159,4 @@ TOP_EARLY := $(TOP_DIR)/2_place.def
 BANK_HANDOFF := $(BANK_LEF) $(BANK_SLOW) $(BANK_TYPICAL) $(BANK_FAST) $(BANK_DIR)/final/final.gds $(BANK_DIR)/final/final.def
 TOP_HANDOFF := $(TOP_DIR)/2_place.def
 -include tools/pnr_top.mk
+-include tools/pnr_eco.mk
