@@ -128,16 +128,22 @@ ci:
 	  "bank equivalence" "$(MAKE) equiv-bank equiv-bank-final equiv-final-broken EQUIV_CPUS=7-10" \
 	  "bank early" "taskset -c 7-10 signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
 	  > $(CI_OUT)/bank-checks.log 2>&1 & bank_lane=$$!; \
-	scripts/ci_steps \
-	  "top layout" "$(MAKE) pnr-top pnr-top-routed" \
-	  "top gate" "$(MAKE) gate-top GATE_CPUS=7-10" \
-	  "top equivalence" "$(MAKE) equiv-top equiv-top-final EQUIV_CPUS=7-10" \
-	  "top early" "signoff run signoff/acq_top.toml -j 4 --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
-	  "reset and scan checks" "$(MAKE) check-reset-x check-scan" || layout_status=$$?; \
+	scripts/ci_steps "top placement" "$(MAKE) pnr-top" || layout_status=$$?; \
 	bank_status=0; \
 	wait $$bank_lane || bank_status=$$?; \
+	scripts/ci_steps \
+	  "top early" "taskset -c 7-10 signoff run signoff/acq_top.toml -j 4 --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
+	  > $(CI_OUT)/top-early.log 2>&1 & early_lane=$$!; \
+	scripts/ci_steps \
+	  "top routing" "$(MAKE) pnr-top-routed" \
+	  "top gate" "$(MAKE) gate-top GATE_CPUS=11-14" \
+	  "top equivalence" "$(MAKE) equiv-top equiv-top-final EQUIV_CPUS=11-14" \
+	  "reset and scan checks" "$(MAKE) check-reset-x check-scan" || layout_status=$$?; \
 	echo "=== bank checks"; \
 	cat $(CI_OUT)/bank-checks.log; \
+	wait $$early_lane || bank_status=$$?; \
+	echo "=== top early"; \
+	cat $(CI_OUT)/top-early.log; \
 	function_status=0; \
 	wait $$function_lane || function_status=$$?; \
 	echo "=== function lane"; \

@@ -538,11 +538,13 @@ level  signals      clock     supply                      pins
 bank   M2 to M6     M4 to M6  M1 and M2 rails, M5 and M6  signals M5, supply M6
                               straps
 top    M2 to M7     M4 to M7  as the bank in spine and    signals M4 to M7,
-                              channels, M8 and M9 mesh    supply M9
+                              channels, M7, M8 and M9     supply M9
+                              straps
 =====  ===========  ========  ==========================  ======================
 
 M1 carries only the cells' own pins and the rails. The top crosses the banks
-on M7 only, since the banks route up to M6 and M8 and M9 carry power.
+on M7 only, between its supply straps, since the banks route up to M6 and M8
+and M9 carry power.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -636,6 +638,16 @@ registers, held to 40 ps of skew. The banks' flops are their own insertion
 later than their clock pins, so a chain of buffers holds the hub back until
 the spine's registers meet the banks' flops. The chain is common to every
 register path, so it costs no skew.
+
+The placement's estimate of that balance is not good enough. In route-2 the
+extracted tree over the spine came out about 20 ps faster than estimated,
+and the balance aims at the banks' latest flops, which arrive about 10 ps
+after the mean of the banks' registers. The top's registers were thus 15 ps
+(SS) to 30 ps (FF) ahead of the banks' registers, so every path from the top
+into a bank held only by padding. After fill, the routed top is timed on
+the sign-off's extraction, and trim buffers go in ahead of the hub's chain
+until the top's registers meet the banks' registers' mean at SS. The last
+hold repair follows on the same parasitics.
 
 ================================  ==========  =======================================
 limit                             value       how we meet it

@@ -402,7 +402,7 @@ proc check_top {} {
     expect {$utilization <= 0.70} [format "utilization %.1f%% of row area after placement, 70%% at most" [expr {100 * $utilization}]]
   }
   check_layers M7 M9
-  check_supply_layers {M1 M2 M5 M6 M8 M9}
+  check_supply_layers {M1 M2 M5 M6 M7 M8 M9}
   if {$stage eq "placement"} {
     check_taps
     check_top_chains $banks
