@@ -149,15 +149,9 @@ global_connect
 check_placement -verbose
 report_port_paths "edited and repaired, the router's extraction"
 
-puts "final: [count_router_markers $design_dir/final_drc.rpt] router violations"
-puts "final: [count_wiring_faults] wiring faults"
-puts "final: [check_antennas -report_file $design_dir/final_antennas.rpt] antenna violations"
-
-file mkdir $design_dir/final
-write_db $design_dir/final/final.odb
-write_def $design_dir/final/final.def
-write_verilog $design_dir/final/final.v
+puts "edit: [count_router_markers $design_dir/edit_drc.rpt] router violations"
+write_db $design_dir/edit.odb
+write_def $design_dir/edit.def
 report_clock_tree_summary
 report_row_utilization
-report_design_area
-puts "stage eco: [expr {[clock seconds] - $stage_start}] s"
+puts "stage edit: [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,47 @@
+# acq_top-eco repair on the parasitics that OpenROAD extracted from the
+# edited DEF as the sign-off does, then the router's checks and the files
+# for sign-off
+
+source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../top/clock.tcl
+source [file dirname [info script]]/procs.tcl
+stage_paths acq_top
+set timed_modes [list shift [file dirname $sdc_file]/acq_top_shift.sdc]
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+open_top_stage $design_dir/edit.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The session opens before the parasitics are read, so that the repairs
+# time on them and not on the router's estimate. The fillers go first,
+# since the hold repair finds no room by the east pins while they stand.
+follow_edits
+remove_fillers
+foreach corner {slow fast} {
+  read_spef -corner $corner $design_dir/edit.spef
+}
+report_timing_corners "edited, extracted as at sign-off"
+report_port_paths "edited, extracted as at sign-off"
+
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: [follow_edits -detailed]"
+global_route -end_incremental
+puts "eco: [mend_routes] markers left after the last mends"
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+puts "final: [count_router_markers $design_dir/final_drc.rpt] router violations"
+puts "final: [count_wiring_faults] wiring faults"
+puts "final: [check_antennas -report_file $design_dir/final_antennas.rpt] antenna violations"
+
+file mkdir $design_dir/final
+write_db $design_dir/final/final.odb
+write_def $design_dir/final/final.def
+write_verilog $design_dir/final/final.v
+report_clock_tree_summary
+report_row_utilization
+report_design_area
+puts "stage hold: [expr {[clock seconds] - $stage_start}] s"
