@@ -21,7 +21,7 @@ eco_env = DESIGN_DIR=$(ECO) SDC_FILE=$(ECO_SDC) EXTRA_LEFS=$(BANK_LEF) EXTRA_LIB
 eco_stage = $(STAMP) -l $(ECO)/logs/$(1).log $(ECO)/stamps/$(1) $(2) $(3) $(ECO_FLOW) -- \
   env $(eco_env) taskset -c $(ECO_CPUS) $(ECO_PNR) $(3)
 
-.PHONY: patch-eco layout-eco extract-eco timing-eco gds-eco pnr-eco
+.PHONY: patch-eco layout-eco hold-eco extract-eco timing-eco gds-eco pnr-eco
 .PHONY: eco-count eco-count-broken check-pins-eco check-pins-eco-broken check-scan-eco equiv-eco-final
 
 # cones of the changed registers, from both syntheses
@@ -34,25 +34,33 @@ layout-eco: patch-eco $(ECO_START_TARGET)
 	$(call eco_stage,edit,$(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO)/patch.tsv $(ECO_SDC_ALL) \
 	  $(ECO_SHIFT_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/eco/edit.tcl)
 
-# parasitics as the sign-off extracts them, and the timing on them
-extract-eco: layout-eco
-	$(STAMP) -l $(ECO)/logs/extract.log $(ECO)/stamps/extract $(ECO_FINAL)/final.def $(BANK_LEF) \
-	  scripts/extract_parasitics.tcl flow/common/platform.tcl -- env EXTRACT_DEF=$(ECO_FINAL)/final.def \
-	  EXTRACT_SPEF=$(ECO_FINAL)/final.spef EXTRA_LEFS=$(BANK_LEF) \
-	  taskset -c $(ECO_CPUS) $(OPENROAD) -no_init -threads 1 -exit scripts/extract_parasitics.tcl
+# Parasitics as the sign-off extracts them, of the edited and of the final
+# database. The last repair times on the first, the timing report on the
+# second. $(call extract_eco,NAME,DEF,SPEF)
+extract_eco = $(STAMP) -l $(ECO)/logs/$(1).log $(ECO)/stamps/$(1) $(2) $(BANK_LEF) scripts/extract_parasitics.tcl \
+  flow/common/platform.tcl -- env EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) EXTRA_LEFS=$(BANK_LEF) \
+  taskset -c $(ECO_CPUS) $(OPENROAD) -no_init -threads 1 -exit scripts/extract_parasitics.tcl
+
+hold-eco: layout-eco
+	$(call extract_eco,extract_edit,$(ECO)/edit.def,$(ECO)/edit.spef)
+	$(call eco_stage,hold,$(ECO)/edit.odb $(ECO)/edit.spef $(ECO_SDC_ALL) $(ECO_SHIFT_SDC) \
+	  $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/eco/hold.tcl)
+
+extract-eco: hold-eco
+	$(call extract_eco,extract_final,$(ECO_FINAL)/final.def,$(ECO_FINAL)/final.spef)
 
 timing-eco: extract-eco
 	$(call eco_stage,timing,$(ECO_FINAL)/final.odb $(ECO_FINAL)/final.spef $(ECO_SDC_ALL) $(ECO_SHIFT_SDC) \
 	  $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST),flow/eco/timing.tcl)
 
-gds-eco: layout-eco
+gds-eco: hold-eco
 	$(STAMP) -l $(ECO)/logs/gds.log $(ECO)/stamps/gds $(ECO_FINAL)/final.def flow/common/gds.py $(KIT_GDS) $(BANK_GDS) -- \
 	  $(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(ECO_FINAL)/final.def -rd gds_file=$(ECO_FINAL)/final.gds \
 	  -rd technology_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS) $(abspath $(BANK_LEF))" \
 	  -rd cell_gds="$(KIT_GDS) $(BANK_GDS)" -rd empty_masters=""
 
 # cells added and moved against the base's, at most 3%
-eco-count: layout-eco
+eco-count: hold-eco
 	python3 scripts/eco_count.py $(ECO_START)/final.def $(ECO_FINAL)/final.def --list $(ECO)/eco_cells.tsv
 
 # Over the limit (tests/cases/eco_count) the count must fail, within it pass
@@ -62,7 +70,7 @@ eco-count-broken:
 	python3 scripts/eco_count.py tests/cases/eco_count/start.def tests/cases/eco_count/within.def; \
 	echo "PASS the count rejects over.def and accepts within.def"
 
-check-pins-eco: layout-eco
+check-pins-eco: hold-eco
 	python3 flow/eco/check_pins.py $(ECO_START)/final.def $(ECO_FINAL)/final.def
 
 # the base's own pins, with the samples on the west edge, must fail
@@ -74,14 +82,14 @@ check-pins-eco-broken:
 # The scan shift reads build/acq_bank and build/acq_top, so it runs in a
 # folder whose build/acq_top is the revision's
 ECO_SCAN = $(ECO)/scan_check
-check-scan-eco: layout-eco
+check-scan-eco: hold-eco
 	rm -rf $(ECO_SCAN) && mkdir -p $(ECO_SCAN)/build
 	ln -s $(abspath scripts) $(abspath models) $(abspath tb) $(ECO_SCAN)/
 	ln -s $(abspath $(BANK_DIR)) $(ECO_SCAN)/build/acq_bank
 	ln -s $(abspath $(ECO)) $(ECO_SCAN)/build/acq_top
 	cd $(ECO_SCAN) && $(check_env) OWN_CHECKS=$(abspath $(ECO_SCAN))/out taskset -c $(ECO_CPUS) scripts/scan_shift.sh
 
-equiv-eco-final: layout-eco
+equiv-eco-final: hold-eco
 	@$(call prove_final,acq_top,$(ECO),$(ECO_FINAL)/final.v,equiv_final,$(eco_files),acq_bank)
 	@tail -n 2 $(ECO)/logs/equiv_final.log
 
