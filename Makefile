@@ -24,6 +24,7 @@ TOP_SYNTH := $(BUILD)/acq_top/synth
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/handoff.mk
 include tools/checks.mk
 include eco/eco.mk
 
@@ -87,17 +88,12 @@ early: synth
 	signoff run signoff/acq_bank.toml --early $(BANK_EARLY)
 	signoff run signoff/acq_top.toml --early $(TOP_EARLY)
 
-# Hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of
-# each level, from the layout and from the last sign-off run.
+# Hand-off views of both revisions in build/handoff/REVISION/LEVEL. They
+# are built from the layouts and the last sign-off results, which are not
+# rerun here and must be at least as new as the layouts they judged. The
+# later revision's part fails until its routed layout exists.
 HANDOFF := $(BUILD)/handoff
-handoff: signoff
-	mkdir -p $(HANDOFF)/acq_bank $(HANDOFF)/acq_top
-	cp constraints/acq_bank_*.sdc constraints/acq_derates.sdc $(HANDOFF)/acq_bank/
-	cp constraints/acq_top_*.sdc constraints/acq_derates.sdc $(HANDOFF)/acq_top/
-	cp $(BANK_HANDOFF) $(HANDOFF)/acq_bank/
-	cp $(TOP_HANDOFF) $(HANDOFF)/acq_top/
-	cp $(BUILD)/signoff/acq_bank/parasitics/*.spef $(BUILD)/signoff/acq_bank/layout/final.v $(HANDOFF)/acq_bank/
-	cp $(BUILD)/signoff/acq_top/parasitics/*.spef $(BUILD)/signoff/acq_top/layout/final.v $(HANDOFF)/acq_top/
+handoff: handoff-base handoff-eco
 
 clean:
 	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)

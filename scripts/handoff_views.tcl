@@ -1,5 +1,5 @@
 # Hand-off views of a routed level, one task a session (HANDOFF_TASK):
-# views, the LEF, netlists and the Liberty of one corner (CORNER);
+# views, the Liberty of one corner (CORNER), and the LEF with the slow one;
 # sdc, the constraints of one mode written back from the timer;
 # check, that written file read again in a session of its own.
 
@@ -30,7 +30,6 @@ proc open_all_corners {database} {
     read_extra_views_lib $corner $corner
   }
   read_db $database
-  set_platform_rc
 }
 
 # every port's slack, setup and hold, at the worst corner
@@ -62,7 +61,7 @@ proc constraint_lines {file} {
   return $lines
 }
 
-# Liberty of one corner, and at the slow one the LEF and netlists
+# Liberty of one corner, and at the slow one the LEF
 if {$task eq "views"} {
   set corner $::env(CORNER)
   set tag [dict get $corner_names $corner]
@@ -80,20 +79,13 @@ if {$task eq "views"} {
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
   read_parasitics $spef
-  set_platform_rc
   write_timing_model -library_name ${design}_$tag -cell_name $design $out_dir/${design}_$tag.lib
   file delete $view_sdc
   puts "handoff: $out_dir/${design}_$tag.lib"
 
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-    set physical {}
-    foreach pattern {FILLER* TAPCELL* DECAP*} {
-      lappend physical {*}[get_full_name [get_lib_cells -quiet */$pattern]]
-    }
-    write_verilog -remove_cells $physical $out_dir/$design.v
-    write_verilog -include_pwr_gnd $out_dir/$design.pg.v
-    puts "handoff: $out_dir/$design.lef, $design.v, $design.pg.v"
+    puts "handoff: $out_dir/$design.lef"
   }
   exit 0
 }
@@ -122,7 +114,7 @@ if {$task eq "check"} {
   set written $::env(HANDOFF_SDC)
   set text [read [set input [open $written]]]
   close $input
-  if {[regexp -line {^\s*source\s|/opt/signoff} $text match]} {
+  if {[regexp -line {^.*(?:^\s*source\s|/opt/signoff).*$} $text match]} {
     puts "handoff: FAIL $written still reads another file: $match"
     exit 1
   }
