@@ -95,6 +95,18 @@ early: synth
 HANDOFF := $(BUILD)/handoff
 handoff: handoff-base handoff-eco
 
+# The pin table of a small die with a pin on every edge and in every
+# orientation must match the one checked by hand, and a die with a signal pin
+# off the edges must be refused
+.PHONY: handoff-pins-test
+handoff-pins-test:
+	mkdir -p $(HANDOFF)/tests
+	python3 scripts/pin_order.py tests/cases/pin_order/edges.def $(HANDOFF)/tests/edges.tsv
+	diff tests/cases/pin_order/edges.tsv $(HANDOFF)/tests/edges.tsv
+	@result=0; python3 scripts/pin_order.py tests/cases/pin_order/stray.def $(HANDOFF)/tests/stray.tsv || result=$$?; \
+	if [ $$result -ne 1 ]; then echo "FAIL the pin table took stray.def (status $$result)"; exit 1; fi; \
+	echo "PASS the pin table matches edges.tsv and refuses stray.def"
+
 clean:
 	rm -rf $(BUILD)/acq_bank $(BUILD)/acq_top $(HANDOFF)
 

@@ -66,7 +66,7 @@ define handoff_top
 endef
 
 .PHONY: handoff-base handoff-eco handoff-bank-views handoff-top-views handoff-eco-views
-.PHONY: handoff-sdc-broken handoff-pins-test
+.PHONY: handoff-sdc-broken
 
 # The base revision: both layouts brought up to date, then the views
 handoff-base: $(BANK_LAYOUT) $(TOP_LAYOUT)
