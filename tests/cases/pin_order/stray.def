@@ -1,4 +1,5 @@
 # edges.def with rst_n moved 3 um inside the west edge
+VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN edges ;
