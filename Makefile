@@ -91,9 +91,11 @@ early: synth
 # Hand-off views of both revisions in build/handoff/REVISION/LEVEL. They
 # are built from the layouts and the last sign-off results, which are not
 # rerun here and must be at least as new as the layouts they judged. The
-# later revision's part fails until its routed layout exists.
+# later revision's part follows the base's, since both write the bank's
+# views, and it fails until the revision's routed layout exists.
 HANDOFF := $(BUILD)/handoff
-handoff: handoff-base handoff-eco
+handoff:
+	@status=0; $(MAKE) handoff-base || status=1; $(MAKE) handoff-eco || status=1; exit $$status
 
 # The pin table of a small die with a pin on every edge and in every
 # orientation must match the one checked by hand, and a die with a signal pin
