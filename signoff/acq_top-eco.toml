@@ -7,14 +7,16 @@ synth = "build/acq_top-eco/synth/synth.v"
 def = "build/acq_top-eco/final/final.def"
 gds = "build/acq_top-eco/final/final.gds"
 
-# The ECO starts from the routed base top and keeps its clock tree and
-# outline. The sample pins move and the new port registers join clock leaves
-# of the tree, so the ECO fills in this table once its database exists.
-# [frozen]
-# start = "build/acq_top/final/final.def"
-# keep = ["clock_tree", "outline"]
-# except = ["u_sample_pins.*", "u_report_pins.*"]
-# reason = "the sample pin registers join the leaf of the north-west reserve and the report pin registers the leaves at the east pins"
+# The ECO starts from the routed base top and keeps its clock tree, its
+# ports and its outline. Its new registers are the tree's only new sinks:
+# the report registers on leaves by the east pins (u_report_pins), and the
+# sample registers on the reserve's leaf (u_sample_pins), eight of them
+# spare flops renamed in place, whose old names (spare_flop_*) leave it.
+[frozen]
+start = "build/acq_top/final/final.def"
+keep = ["clock_tree", "ports", "outline"]
+except = ["u_report_pins.*", "u_sample_pins.*", "spare_flop_*"]
+reason = "the revision's port registers join existing leaves of the tree as new sinks, the sample registers taking over the reserve's spare flops and their leaf, while no clock cell is added, moved or resized"
 
 # the hardened bank, placed eight times
 [[macro]]
