@@ -11,6 +11,7 @@ HANDOFF_SCRIPT := scripts/handoff_views.tcl
 HANDOFF_BASE = $(HANDOFF)/acq_top
 HANDOFF_ECO = $(HANDOFF)/acq_top-eco
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+handoff_bank_views = $(BANK_SLOW) $(BANK_FAST) $(BANK_TYPICAL)
 handoff_bank_libs = EXTRA_LIBS_SLOW=$(BANK_SLOW) EXTRA_LIBS_FAST=$(BANK_FAST) EXTRA_LIBS_TYPICAL=$(BANK_TYPICAL)
 
 # The sign-off's extraction of the level; override it only to try the
@@ -33,14 +34,14 @@ handoff_record = $(dir $(1))stamps/$(notdir $(1))/$(2).slacks
 # $(call handoff_mode,OUT,LEVEL,DB,SPEF,MODE,SDC,ENV)
 handoff_sdc_env = HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) HANDOFF_RECORD=$(call handoff_record,$(1),$(5))
 define handoff_mode
-	$(call handoff_session,$(1),sdc_$(5),$(3) $(4) $(6) $(SDC_SOURCES),$(7) $(handoff_sdc_env) HANDOFF_TASK=sdc HANDOFF_MODE=$(5) HANDOFF_SDC=$(6))
-	$(call handoff_session,$(1),check_$(5),$(3) $(4) $(1)/$(2)_$(5).sdc $(call handoff_record,$(1),$(5)),$(7) $(handoff_sdc_env) HANDOFF_TASK=check HANDOFF_SDC=$(1)/$(2)_$(5).sdc)
+	$(call handoff_session,$(1),sdc_$(5),$(3) $(4) $(6) $(SDC_SOURCES) $(handoff_bank_views),$(7) $(handoff_sdc_env) HANDOFF_TASK=sdc HANDOFF_MODE=$(5) HANDOFF_SDC=$(6))
+	$(call handoff_session,$(1),check_$(5),$(3) $(4) $(1)/$(2)_$(5).sdc $(call handoff_record,$(1),$(5)) $(handoff_bank_views),$(7) $(handoff_sdc_env) HANDOFF_TASK=check HANDOFF_SDC=$(1)/$(2)_$(5).sdc)
 	tail -n 1 $(dir $(1))logs/$(notdir $(1))/check_$(5).log
 endef
 
 # The top's LEF and the Liberty of one corner a session, so that each
 # keeps its own clock-to-output: $(call handoff_view,OUT,DB,SPEF,SDC,CORNER)
-handoff_view = $(call handoff_session,$(1),views_$(5),$(2) $(3) $(4) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST) $(BANK_TYPICAL),\
+handoff_view = $(call handoff_session,$(1),views_$(5),$(2) $(3) $(4) $(SDC_SOURCES) $(handoff_bank_views),\
   $(handoff_bank_libs) HANDOFF_TASK=views CORNER=$(5) HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) HANDOFF_SDC=$(4))
 
 # Layout, parasitics under each corner's name (one extraction serves all
