@@ -1,139 +1,263 @@
 Choiseul-ACQ integration notes
 ==============================
 
-Choiseul-ACQ is delivered as one hard block, acq_top, with eight copies of the
-hardened correlator bank (acq_bank) inside it. The chip sees one rectangle
-with a core clock, a fabric clock, two resets, a sample input, a report
-stream, an AHB-Lite slave and scan ports. The Choiseul-ACQ interface
-specification gives the behaviour at these ports and the register map, and
-the Choiseul-ACQ plan derives the floorplan and the budgets.
+Choiseul-ACQ is delivered as one hard block, acq_top, 635.58 by 316.98 um,
+with eight copies of the hardened correlator bank (acq_bank, 147.74 by
+142.83 um) placed inside it. The chip sees one rectangle with a core clock,
+a fabric clock, two resets, a sample input, a report stream, an AHB-Lite
+slave and scan ports. The Choiseul-ACQ interface specification gives the
+behaviour at these ports and the register map, and the Choiseul-ACQ plan
+derives the floorplan and the budgets.
+
+There are two revisions of the block. The base revision is acq_top. The
+later revision, acq_top-eco, is an ECO on the routed base top for a chip
+with the RF front end to the north. It keeps the base's outline, clock tree
+and every pin except the sample pins, which move to the north edge, and it
+gives the report stream a wider budget. Both revisions hold the same bank.
 
 Views
 -----
 
-``make handoff`` collects the views of both levels in ``build/handoff/``
-after a sign-off run. The bank's views matter to the chip team only for flat
-analysis across the hierarchy.
+``make handoff`` writes the views of both revisions, each level in its own
+folder, ``build/handoff/REVISION/LEVEL/`` (for example
+``build/handoff/acq_top-eco/acq_top/``). It does not run the sign-off. It
+brings the layouts up to date and then copies the results of the last
+sign-off of each level, and it stops if those results are missing or older
+than the layout that they judged. ``make handoff-base`` builds the base
+alone. ``make handoff-eco`` builds the later revision and fails until the
+revision's routed layout exists.
 
-===========  ====================================  ====================================
-view         acq_top                               acq_bank
-===========  ====================================  ====================================
-GDS          routed layout, banks merged in        routed layout
-LEF          abstract with pins and M9 straps      abstract, pins on M5, supply on M6
-Liberty      slow, typical and fast                slow, typical and fast, written
-                                                   from the layout one corner a run
-netlist      routed Verilog                        routed Verilog
-SPEF         from the sign-off extraction          from the sign-off extraction
-SDC          acq_top_func.sdc, acq_top_shift.sdc,  acq_bank_func.sdc,
-             acq_top_crossings.sdc,                acq_bank_shift.sdc,
-             acq_derates.sdc                       acq_derates.sdc
-===========  ====================================  ====================================
+=================================  ================================================
+file                               content
+=================================  ================================================
+LEVEL.gds                          routed layout, the top with the banks merged in
+LEVEL.lef                          abstract with the signal pins and supply straps
+LEVEL_SS.lib, _TT.lib, _FF.lib     timing model of each corner
+LEVEL.v, LEVEL.pg.v                routed netlist, and the same with supply pins
+                                   and physical cells
+LEVEL_SS.spef, _TT.spef, _FF.spef  parasitics of the sign-off's extraction
+LEVEL_func.sdc, LEVEL_shift.sdc    constraints of each mode, standing alone
+LEVEL.pins.tsv                     every pin with its edge, order, position and
+                                   layer
+LEVEL.pin_groups.tsv               the same by bus
+signoff/report.json                the sign-off's results
+signoff/summary.txt                its checks, main figures and worst paths
+=================================  ================================================
 
-Both levels are routed to GDS. The top's LEF and Liberty are written from
-its routed database, one corner a run, with both clock trees propagated and
-the banks timed through their own views. The SPEF of each level comes from
-the sign-off command's extraction, so ``make handoff`` runs the sign-off first.
+The top's Liberty files are written from its final database on the
+sign-off's parasitics, one corner a session, because with several corners
+loaded every model gets the slow clock-to-output. The models are written
+from the constraints without their driving cells, which would otherwise be
+counted into every arc, and with both clocks propagated, so they carry the
+block's clock insertion. The bank's LEF and Liberty are the views that the
+top was built and signed off with. The kit has one set of extraction rules,
+so the sign-off extracts each level once. The three SPEF files of a level
+are that one extraction under each corner's name. Netlists and parasitics
+come from the sign-off's own export of the layout that it judged.
 
-The SDC files source each other by relative path, and the port budgets use a
-procedure that the sign-off installation provides, so they are read from the
-repository's root with that installation present.
+Constraints
+-----------
+
+The project's constraints set the port budgets from the mean clock arrival
+at the port registers, through a procedure of the sign-off installation. The
+hand-off files do not need it. Each is written by the timer after it has
+read the final database, the sign-off's SPEF at SS, TT and FF, and the
+project's constraints of that mode with the clock tree marked as built and
+the clocks propagated. Every budget then names a reference pin, the clock
+pin of the register nearest the mean arrival at all three corners at once:
+
+.. code-block:: tcl
+
+   set_input_delay 305.0000 -clock [get_clocks {core_clk}] -max -add_delay \
+     -reference_pin [get_pins {u_control.u_scheduler.u_slot_control.upper_search[1]$_DFFE_PP_/CLK}] \
+     [get_ports {smp_i[0]}]
+
+The sign-off picks the reference pin in each corner's session, so its pin
+may differ from the one in the hand-off file. Both stand near the mean, and
+the sign-off holds every port register within 5% of the period (33.9 ps) of
+it (12.4 ps in route-2).
+
+Each written file is read again in a fresh session that never sources the
+sign-off's procedure, and the check fails if the file reads any other file,
+if the timer writes it back differently, or if any port's setup or hold
+slack differs from the slack under the project's constraints. The bank's
+files passed (func 558 lines and 352 port delays, shift 552 and 352, the
+slacks of all 181 ports alike), and the check refused a copy with one port
+budget moved by 10 ps and a copy that sources the procedure again
+(``make handoff-sdc-broken``). The tops of both revisions, in the layouts now
+in sign-off and read with the flow's own extraction, passed as well (func 878
+lines and 546 port delays, shift 858 and 548, the slacks of all 280 ports
+alike).
 
 Outline and pins
 ----------------
 
-The die is 635.58 by 316.98 um (0.2015 mm2), an aspect of 2.005, and this
-outline is fixed from RTL freeze on. The pins stand on three edges:
+The pin table of each level (LEVEL.pins.tsv) is read from its final DEF and
+has one row a pin, with its direction, edge (N, E, S or W, and face for the
+supply straps), order on the edge, position along the edge, layer and
+centre. Orders count from 1, west to east on the north and south edges and
+south to north on the east and west edges. Positions are in um from the
+south-west corner of the die. The table below sums up the base revision's
+routed top, and the later revision has the same pins except the nine sample
+pins.
 
-* West, at the spine between the bank rows: smp_valid, smp_i and smp_q.
-* East, at the spine: rpt_valid, rpt_ready and rpt_data.
-* South, in the 8.6 um of the central channel: the AHB-Lite ports, both clocks,
-  both resets, scan_en, test_mode, scan_in and scan_out.
+=================  =====  =====  ================  ======  =========================
+pins               edge   bits   position, um      layer   order on the edge
+=================  =====  =====  ================  ======  =========================
+smp_q, smp_i,      W      9      y 145.0 to 147.3  M4, M6  1 to 9, smp_valid last
+smp_valid
+rpt_data           E      128    y 148.5 to 173.6  M4, M6  1 to 130, bits interleaved
+rpt_valid          E      1      y 158.700         M4      58
+rpt_ready          E      1      y 158.736         M6      59
+AHB-Lite, resets,  S      137    x 319.1 to 327.7  M5, M7  1 to 139
+scan, test_mode
+core_clk           S      1      x 323.340         M5      66
+hclk               S      1      x 324.348         M5      83
+VDD, VSS           face          80 straps each    M9
+=================  =====  =====  ================  ======  =========================
 
-The plan's top floorplan gives the coordinates and layers. The later revision
-moves the sample pins to the west half of the north edge and keeps every
-other pin where it is.
+In the later revision smp_valid, smp_i[3:0] and smp_q[3:0] stand on the
+north edge at x 1.5 to 9.5 um on M5, in that order from the west, and the
+west edge has no pins. The bank's 179 signal pins stand on its north edge on
+M5, x 1.07 to 110.51 um, and its supply pins are 27 M6 straps a net. The
+bottom row of banks is placed R0 and the top row MX, so every bank's pins
+face the spine.
 
-Clocks and resets
------------------
+Clocks
+------
+
+The block builds its own trees from its core_clk and hclk pins on the south
+edge. The chip's spine must deliver core_clk to the pin, and the block adds
+its own insertion. The chip should take the mean arrival at the port
+registers as the block's insertion, because every port budget counts from
+it. The Liberty views carry it in each arc.
+
+=========================================  =============  =============  =============
+core_clk, from the pin                     SS             FF             run
+=========================================  =============  =============  =============
+mean arrival at the port registers         421.0 ps       264.3 ps       route-2
+insertion to registers and bank pins       382.7 to       259.1 to       closure-1
+                                           497.2 ps       341.5 ps       layout
+skew over the top, registers alone         24.0 ps        21.4 ps        closure-1
+                                                                         layout
+insertion on the flat engine               368.5 to                      route-2, flat
+                                           486.0 ps                      check
+spread on the flat engine, undelayed       117.5 ps       94.5 ps        route-2, flat
+                                                                         check
+=========================================  =============  =============  =============
+
+The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
+across the engine. hclk reaches its 470 registers in 103.7 to 128.6 ps at SS
+(closure-1 layout) and its port registers at a mean of 109.7 ps (route-2).
+The later revision keeps the base's tree and adds its new port registers to
+existing leaves, so these figures hold for it until its own sign-off.
+
+Port budgets
+------------
+
+=====================  ========================  ========================
+port                   base                      later revision
+=====================  ========================  ========================
+smp_*                  305 ps in                 305 ps in
+rpt_ready              339 ps in                 441 ps in
+rpt_valid, rpt_data    339 ps out                441 ps out
+AHB-Lite and hresetn   1.0 ns in and out, hclk   the same
+core_rst_n             678 ps to the             the same
+                       synchronizers
+scan_in, scan_out      2.0 ns in shift mode      the same
+=====================  ========================  ========================
+
+Each budget is the part of the cycle that the chip may use outside the
+block, measured from the clock at the block's port registers. Inputs are
+driven by a BUFx2 and outputs see 4 fF in both modes.
+
+Latency
+-------
+
+=============================================  ====  =====
+latency, core_clk cycles                       base  later
+=============================================  ====  =====
+sample at the pin to its bank's segment buffer 4     5
+report into an empty queue to rpt_valid        2     3
+=============================================  ====  =====
+
+Measurement epochs must rest on the bound of 6 cycles from pin to segment
+buffer, which both revisions meet. The interface specification, section
+Later revision, counts these cycles edge by edge.
+
+Power
+-----
+
+VDD and VSS reach the block on M9 straps, 1.6 um wide, in pairs either side
+of each bank's centre line at 7.93 um a net. The bumps stand at 40 um on each
+rail with 16 um pads, and VSS is offset by half a pitch both ways, so the two
+rails form a checkerboard. The pitch may grow to 50 um on each rail. Each pad covers
+two M9 straps of its net. The feed points that the drop analysis uses stand
+in ``signoff/acq_top.bumps.toml``, four points on each strap under a pad
+(1,332 on VDD and 1,152 on VSS).
+
+The static drop allowed on each rail is 3% of 0.70 V, and it is all spent
+inside the block, so the chip must deliver the supply at the bumps:
+
+===========  =======  ========  ====================================  =========
+part         share    at 0.70   measured                              run
+===========  =======  ========  ====================================  =========
+top          2.5%     17.5 mV   VDD 2.78%, VSS 3.04% on the old grid  route-2
+bank         0.5%     3.5 mV    0.21%                                 route-2
+===========  =======  ========  ====================================  =========
+
+The top's grid was rebuilt after route-2 with M7, M8 and M9 straps over
+each bank's centre line and supply pins, where OpenROAD's analysis gives
+0.80% on VDD and 0.97% on VSS at route-2's powers. The block takes 427.5 mW
+at the typical corner on the workload, of which each bank takes 49.1 mW
+(route-2).
+
+Typical-only memories
+---------------------
+
+The kit's memories have a typical Liberty view only. The constraints derate
+them by 10% instead of 5%, and the slow and fast views of both levels carry
+the memories' paths on those derated typical figures. Every figure that
+rests on the memories is therefore an estimate: the power, the static drop
+of both levels, and the slack of every path into or out of a memory at SS
+and FF.
+
+Scan
+----
+
+In the func mode scan_en and test_mode are 0. In the shift mode both are 1
+and both clocks run at 100 MHz from the tester. The block has ten chains
+between scan_in[k] and scan_out[k]. Chains 0 to 7 pass through both chains
+of bank k and then about a hundred of the top's flops, chain 8 holds the
+rest of the core_clk flops and chain 9 the hclk flops, so no chain crosses
+between the clocks. The longest chain has 9,911 flops, about 99 us a load.
+The 24 flops of the six reset synchronizers are on no chain. The kit's scan
+flop has only an inverting output, so every stage of a chain inverts, and
+the pattern tool must take the inversions from the netlist.
+
+Resets
+------
 
 =============  ==========================================================================
 pin            what the chip must provide
 =============  ==========================================================================
-core_clk       1474.56 MHz, exactly 24 times the sample rate. The block builds its own
-               tree, at most 640 ps of insertion from this pin to any register, with
-               60 ps of skew within a bank and 120 ps across the block.
-hclk           400 MHz, asynchronous to core_clk. The block builds its own small tree.
 core_rst_n     asserted low at any time and for any width. It is synchronized inside,
                and the core leaves reset 4 core_clk cycles after it rises.
 hresetn        asserted low, released on a rising edge of hclk, as AMBA requires. It is
                timed as an input of the hclk domain.
 =============  ==========================================================================
 
-Each reset may be given alone, in the middle of traffic, and the interface
-specification states what each does. Both resets reset the queues between the
-domains, so the bus can be reset without stopping the searches.
+Each reset may be given alone, in the middle of traffic. Both resets reset
+the queues between the domains, so the bus can be reset without stopping
+the searches.
 
-Every port budget counts from the clock at the block's port registers, so the
-chip's own budgets must add the block's insertion delay, which the Liberty
-views carry. The smp inputs have an input delay of 305 ps of the 678 ps
-cycle, because the front end sits next to the west edge. The report stream gets 339 ps each
-way in the base revision and 441 ps after the later revision, because the
-tracking processor sits across the die. The AHB ports get 1.0 ns each way.
-
-Sample latency
+Sign-off state
 --------------
 
-A sample reaches its bank's segment buffer 4 core_clk cycles after it is at
-the smp pins in the base revision. The later revision may add up to two
-register stages on its longer route from the north edge, so measurement
-epochs must be stamped against a bound of 6 cycles, which both revisions
-meet. The report's epoch counts samples from the end of the last core reset.
-
-Power
------
-
-VDD and VSS reach the block on its M9 straps, 1.6 um wide and 8 um apart on
-each net. The bumps must stand over these straps at a pitch of 50 um or less
-on each rail, and each bump feeds the straps under its pad. The block's
-static drop limit of 3% per rail is spent inside it, 2.5% from the bumps to
-the bank pins and 0.5% inside each bank, so the chip must deliver the supply
-at the bumps.
-
-The first placement's estimate is about 1.16 W for the block at the typical
-corner (about 0.14 W a bank and 0.073 W for the top's own logic), at the
-default activity of the power analysis and with each SRAM macro counted at its Liberty power plus
-3 mW (1.5 mW for the context macro). It is an estimate on typical-only macro
-views, and the activity of the sustained workload will replace it.
-
-Scan
-----
-
-In the func mode scan_en and test_mode are 0. In the shift mode both are 1 and
-both clocks run at 100 MHz from the tester. The block has ten chains between
-scan_in[k] and scan_out[k]. Chains 0 to 7 pass through both chains of bank k
-and then through about a hundred of the top's flops, chain 8 holds the rest
-of the core_clk flops, and chain 9 holds the hclk flops, so no chain crosses
-between the clocks. The longest chain has 9,911 flops, about 99 us a load.
-The 24 flops of the six reset synchronizers are on no chain. The kit's scan
-flop has only an inverting output, so every stage of a chain inverts, and the
-pattern tool must take the inversions from the netlist. The sign-off times
-func and shift only, and no capture mode is constrained apart from func.
-
-Not signed off yet
-------------------
-
-Nothing is signed off. No level has a clock tree, routing or a GDS, and
-neither ``signoff/pending`` nor ``tb/pending`` exists yet to list the misses.
-As the runs record them, these are open:
-
-* Setup is met at both levels at placement with ideal clocks. Hold,
-  insertion and skew are not measured.
-* The static drop estimates exceed the shares at both levels (bank 1.23% on
-  VDD against 0.5%, top 5.85% on VSS against 2.5%).
-* The testbench does not pass every test on the present RTL.
-* The top's synthesized netlist of the present RTL has not been proved
-  equal to it.
-* DRC, LVS, antennas, parasitic timing at every corner and the later
-  revision have not run.
-
-The README keeps the current table of targets against results.
+The bank passes every check of its sign-off (route-2). The top's route-2
+sign-off missed hold into the banks' inputs by 3.9 ps at FF, its static drop
+and three DRC rules of its power grid. The closure run (closure-1) signs off
+the top with the rebuilt grid, the clock trim and the last hold repair, and
+its results replace the route-2 figures above when it ends. The later
+revision has not been signed off. The README keeps the current table of
+targets against results.
