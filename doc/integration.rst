@@ -116,9 +116,9 @@ hclk               S      1      x 324.348         M5      83
 VDD, VSS           face          80 straps each    M9
 =================  =====  =====  ================  ======  =========================
 
-In the later revision smp_valid, smp_i[3:0] and smp_q[3:0] stand on the
-north edge at x 1.5 to 9.5 um on M5, in that order from the west, and the
-west edge has no pins. The bank's 179 signal pins stand on its north edge on
+In the later revision (eco-1) smp_valid, smp_i[3:0] and smp_q[3:0] stand
+on the north edge at x 1.5 to 9.5 um on M5, in that order from the west, and
+the west edge has no pins. The bank's 179 signal pins stand on its north edge on
 M5, x 1.07 to 110.51 um, and its supply pins are 27 M6 straps a net. The
 bottom row of banks is placed R0 and the top row MX, so every bank's pins
 face the spine.
