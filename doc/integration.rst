@@ -132,23 +132,32 @@ its own insertion. The chip should take the mean arrival at the port
 registers as the block's insertion, because every port budget counts from
 it. The Liberty views carry it in each arc.
 
-=========================================  =============  =============  =============
-core_clk, from the pin                     SS             FF             run
-=========================================  =============  =============  =============
-mean arrival at the port registers         421.0 ps       264.3 ps       route-2
-insertion to registers and bank pins       382.7 to       259.1 to       closure-1
-                                           497.2 ps       341.5 ps       layout
-skew over the top, registers alone         24.0 ps        21.4 ps        closure-1
-                                                                         layout
-insertion on the flat engine               368.5 to                      route-2, flat
-                                           486.0 ps                      check
-spread on the flat engine, undelayed       117.5 ps       94.5 ps        route-2, flat
+=========================================  =============  =============  =================
+core_clk, from the pin                     SS             FF             source
+=========================================  =============  =============  =================
+mean arrival at the port registers         421.0 ps       264.3 ps       route-2 sign-off
+insertion to registers and bank pins       382.7 to       259.1 to       clock report,
+                                           497.2 ps       341.5 ps       closure flow
+skew over the top's registers alone        24.0 ps        21.4 ps        clock report,
+                                                                         closure flow
+top's registers' mean, banks' registers'   449.3 ps,                     closure-1, after
+mean                                       451.3 ps                      the clock trim
+spread across the engine, no derates       65.5 ps                       route-2, flat
                                                                          check
-=========================================  =============  =============  =============
+spread within each bank, no derates        47.5 ps                       route-2, flat
+                                                                         check
+=========================================  =============  =============  =================
+
+The clock report is the flow's own, read from the routed base top that the
+closure flow left in the shared build, and closure-1's sign-off figures
+replace it when that run ends. The flat check's spread is measured over
+every register and memory clock pin of the engine, without the 5% derates,
+which the slack checks already carry.
 
 The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
 across the engine. hclk reaches its 470 registers in 103.7 to 128.6 ps at SS
-(closure-1 layout) and its port registers at a mean of 109.7 ps (route-2).
+(clock report, closure flow) and its port registers at a mean of 109.7 ps
+(route-2 sign-off).
 The later revision keeps the base's tree and adds its new port registers to
 existing leaves, so these figures hold for it until its own sign-off.
 
