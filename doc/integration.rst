@@ -200,8 +200,8 @@ Power
 VDD and VSS reach the block on M9 straps, 1.6 um wide, in pairs either side
 of each bank's centre line at 7.93 um a net. The bumps stand at 40 um on each
 rail with 16 um pads, and VSS is offset by half a pitch both ways, so the two
-rails form a checkerboard. The pitch may grow to 50 um on each rail. Each pad covers
-two M9 straps of its net. The feed points that the drop analysis uses stand
+rails form a checkerboard. The pitch may grow to 50 um on each rail. Each
+pad covers two M9 straps of its net. The feed points that the drop analysis uses stand
 in ``signoff/acq_top.bumps.toml``, four points on each strap under a pad
 (1,332 on VDD and 1,152 on VSS).
 
@@ -216,8 +216,9 @@ bank         0.5%     3.5 mV    0.21%                                 route-2
 ===========  =======  ========  ====================================  =========
 
 The top's grid was rebuilt after route-2 with M7, M8 and M9 straps over
-each bank's centre line and supply pins, where OpenROAD's analysis gives
-0.80% on VDD and 0.97% on VSS at route-2's powers. The block takes 427.5 mW
+each bank's centre line and supply pins. On route-2's layout and powers,
+OpenROAD's analysis of the new grid gave 0.80% on VDD and 0.97% on VSS
+(closure-1 record), and closure-1's sign-off gives the figure that counts. The block takes 427.5 mW
 at the typical corner on the workload, of which each bank takes 49.1 mW
 (route-2).
 
