@@ -183,12 +183,12 @@ driven by a BUFx2 and outputs see 4 fF in both modes.
 Latency
 -------
 
-=============================================  ====  =====
-latency, core_clk cycles                       base  later
-=============================================  ====  =====
-sample at the pin to its bank's segment buffer 4     5
-report into an empty queue to rpt_valid        2     3
-=============================================  ====  =====
+==============================================  ====  =====
+latency, core_clk cycles                        base  later
+==============================================  ====  =====
+sample at the pin to its bank's segment buffer  4     5
+report into an empty queue to rpt_valid         2     3
+==============================================  ====  =====
 
 Measurement epochs must rest on the bound of 6 cycles from pin to segment
 buffer, which both revisions meet. The interface specification, section
