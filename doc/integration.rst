@@ -84,8 +84,8 @@ slack differs from the slack under the project's constraints. The bank's
 files passed (func 558 lines and 352 port delays, shift 552 and 352, the
 slacks of all 181 ports alike), and the check refused a copy with one port
 budget moved by 10 ps and a copy that sources the procedure again
-(``make handoff-sdc-broken``). The tops of both revisions, in the layouts now
-in sign-off and read with the flow's own extraction, passed as well (func 878
+(``make handoff-sdc-broken``). The tops of both revisions, in their current
+layouts and read with the flow's own extraction, passed as well (func 878
 lines and 546 port delays, shift 858 and 548, the slacks of all 280 ports
 alike).
 
@@ -118,10 +118,10 @@ VDD, VSS           face          80 straps each    M9
 
 In the later revision (eco-1) smp_valid, smp_i[3:0] and smp_q[3:0] stand
 on the north edge at x 1.5 to 9.5 um on M5, in that order from the west, and
-the west edge has no pins. The bank's 179 signal pins stand on its north edge on
-M5, x 1.07 to 110.51 um, and its supply pins are 27 M6 straps a net. The
-bottom row of banks is placed R0 and the top row MX, so every bank's pins
-face the spine.
+the west edge has no pins. The bank's 179 signal pins stand on its north
+edge on M5, x 1.07 to 110.51 um, and its supply pins are 27 M6 straps a net.
+The bottom row of banks is placed R0 and the top row MX, so every bank's
+pins face the spine.
 
 Clocks
 ------
@@ -157,8 +157,7 @@ which the slack checks already carry.
 The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
 across the engine. hclk reaches its 470 registers in 103.7 to 128.6 ps at SS
 (clock report, closure flow) and its port registers at a mean of 109.7 ps
-(route-2 sign-off).
-The later revision keeps the base's tree and adds its new port registers to
+(route-2 sign-off). The later revision keeps the base's tree and adds its new port registers to
 existing leaves, so these figures hold for it until its own sign-off.
 
 Port budgets
