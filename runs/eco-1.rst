@@ -99,9 +99,10 @@ What failed or went unchecked
 * Shift-mode hold misses by 1.5 ps (scan_in[9]) and 5.9 ps (core_rst_n into
   the command queue's reset synchronizer) on the flow's timing, on paths of
   the base that the ECO did not edit. The second repair did not reach them.
-* The sign-off's equivalence against the revised synthesis and its
-  placement, macros, routing and antenna checks were started on the final
-  DEF but had not finished when this record was written. Power, drop, the
-  DRC and LVS decks and timing were not run, and the GDS was not merged.
+* The sign-off's equivalence against the revised synthesis passes its 6
+  items (scan_en held at 0, the scan outputs left out), and its placement
+  check passes its 4. Its macros and routing checks had not finished when
+  this record was written. Power, drop, the DRC and LVS decks and the
+  sign-off's timing were not run, and the GDS was not merged.
 * The frozen check keeps the clock tree, the ports and the outline only.
   Placement is not kept, since the sweep removes 129 cells of the base.
