@@ -570,22 +570,27 @@ across the bank, about 2.7 mA each. In route-2 the nearest M9 stack stood
 6.4 um from that point, and 0.288 um of M6 over that length (8.4 ohm) lost
 17.8 mV of the 19.5 mV at g_bank[4]. So the new grid puts a strap of each
 net on every bank's centre line, on M7 and on M9, and M8 straps over the
-banks' VDD pins:
+banks' M6 pins:
 
 =====  =========  ==========================  ====================================
 layer  width      pitch (each net)            placed
 =====  =========  ==========================  ====================================
 M7     0.544 um   10.57 um, 1/15 of the       a VDD and a VSS strap 0.35 um either
                   158.54 um column pitch      side of each bank's centre line
-M8     0.85 um    2.7 um, half the banks'     VDD on the mean phase of both bank
-                  5.4 um pin pitch            rows' VDD pins
+M8     1.6 um     5.4 um, the banks' pin      VSS on the mean phase of both bank
+                  pitch                       rows' VSS pins, VDD 2.7 um away
 M9     1.6 um     7.93 um, 1/20 of the        a pair 1.4 um either side of each
                   column pitch                bank's centre line
 =====  =========  ==========================  ====================================
 
 Each M7 strap meets every M6 pin of its net that it crosses through 28 V6
 cuts (0.29 ohm, 0.8 mV at 2.7 mA), and each M7 to M8 and M8 to M9 crossing
-has 40 and 98 cuts. An M7 pair blocks about 22 of the 165 M7 tracks in each
+has 70 and 196 cuts. Long M8 and M9 edges must stand 1 um apart, so an M8
+pair at half the pins' pitch (2.7 um) would leave straps of 0.35 um, which
+read 1.35% and 1.42% in the analysis. At the full pitch one net's strap can
+lie over its pins and the other's lies 2.7 um away. VDD loses little on that
+way up its M7 strap (0.79% with VSS on its pins) and VSS much more (2.91%
+with VDD on its pins), so VSS takes the pins' phase. An M7 pair blocks about 22 of the 165 M7 tracks in each
 10.57 um, which the spine's vertical wiring can spare.
 
 The bumps stay at 40 um on each rail, with 16 um pads and VSS offset by half

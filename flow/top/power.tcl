@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend centres [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "POWER"} {
+    if {[$mterm getSigType] ne "GROUND"} {
       continue
     }
     foreach mpin [$mterm getMPins] {
@@ -51,17 +51,18 @@ set m7_offset [expr {fmod($first_centre - $m7_gap / 2 - $m7_width / 2 - $core_x,
 set m9_pitch [expr {$column_pitch / $m9_per_column}]
 set m9_offset [expr {fmod($first_centre - $m9_gap / 2 - $m9_width / 2 - $core_x, $m9_pitch)}]
 
-# M8 pairs at half the pins' pitch, the VDD strap on the mean phase of the
-# VDD pins of both bank rows
+# M8 pairs at the pins' pitch, with the VSS strap on the mean phase of the
+# VSS pins of both bank rows and VDD half a pitch away. Long M8 edges must
+# stand 1 um apart, which leaves no room for a pair at half the pitch.
 set sum 0.0
 set count 0
 foreach y $pin_rows {
   set sum [expr {$sum + fmod($y, $bank_pin_pitch)}]
   incr count
 }
-set m8_pitch [expr {$bank_pin_pitch / 2}]
+set m8_pitch $bank_pin_pitch
 set m8_phase [expr {$sum / $count}]
-set m8_offset [expr {fmod($m8_phase - $m8_width / 2 - $core_y + 100 * $m8_pitch, $m8_pitch)}]
+set m8_offset [expr {fmod($m8_phase + $m8_pitch / 2 - $m8_width / 2 - $core_y + 100 * $m8_pitch, $m8_pitch)}]
 puts [format "grid: bank centres %s, M7 pitch %.4f, M8 pitch %.2f at phase %.3f, M9 pitch %.4f" \
   $centres $m7_pitch $m8_pitch $m8_phase $m9_pitch]
 

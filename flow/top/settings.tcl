@@ -47,11 +47,11 @@ set core_clock core_clk
 # their Liberty power. The top's own cells run at top_activity, the mean of
 # the top's registers in the same test, rounded well up.
 # M7 and M9 pairs on each bank's centre line and at a fraction of the bank
-# columns' pitch, M8 pairs over the banks' M6 pins at half their pitch
+# columns' pitch, M8 pairs over the banks' M6 pins at their pitch
 set m7_width 0.544
 set m7_gap 0.7
 set m7_per_column 15
-set m8_width 0.85
+set m8_width 1.6
 set bank_pin_pitch 5.4
 set m9_width 1.6
 set m9_gap 2.8
