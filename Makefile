@@ -118,9 +118,10 @@ clean:
 # is routed, its gate on the flow's own results, the equivalence of its
 # synthesized and final netlists and its early sign-off go beside the top's
 # layout, which is followed by the same for the top and the project's reset
-# and scan checks. The layout keeps the flow's default thread count, so that
-# CI repeats the recorded runs exactly. scripts/ci_steps runs each step,
-# keeps going, and fails at the end if any step failed.
+# and scan checks, while the top's early sign-off runs on the placed top.
+# The layout keeps the flow's default thread count, so that CI repeats the
+# recorded runs exactly. scripts/ci_steps runs each step, keeps going, and
+# fails at the end if any step failed.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 6
 CI_CPUS ?= 0-6
@@ -139,8 +140,6 @@ ci:
 	  "bank early" "taskset -c 7-10 signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
 	  > $(CI_OUT)/bank-checks.log 2>&1 & bank_lane=$$!; \
 	scripts/ci_steps "top placement" "$(MAKE) pnr-top" || layout_status=$$?; \
-	bank_status=0; \
-	wait $$bank_lane || bank_status=$$?; \
 	scripts/ci_steps \
 	  "top early" "taskset -c 7-10 signoff run signoff/acq_top.toml -j 4 --early $(BUILD)/acq_top/2_place.def --out $(CI_OUT)/top-early" \
 	  > $(CI_OUT)/top-early.log 2>&1 & early_lane=$$!; \
@@ -149,6 +148,8 @@ ci:
 	  "top gate" "$(MAKE) gate-top GATE_CPUS=11-14" \
 	  "top equivalence" "$(MAKE) equiv-top equiv-top-final EQUIV_CPUS=11-14" \
 	  "reset and scan checks" "$(MAKE) check-reset-x check-scan" || layout_status=$$?; \
+	bank_status=0; \
+	wait $$bank_lane || bank_status=$$?; \
 	echo "=== bank checks"; \
 	cat $(CI_OUT)/bank-checks.log; \
 	wait $$early_lane || bank_status=$$?; \
