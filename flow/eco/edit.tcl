@@ -14,9 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BASE_SPEF)
-}
+read_scene_parasitics $::env(BASE_SPEF)
 report_port_paths "base layout, revised constraints"
 follow_edits
 

@@ -18,9 +18,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # since the hold repair finds no room by the east pins while they stand.
 follow_edits
 remove_fillers
-foreach corner {slow fast} {
-  read_spef -corner $corner $design_dir/edit.spef
-}
+
+# Every scene takes the extraction, the shift mode's included, and the
+# constraints are read again on it. The port budgets then count from the
+# register that the sign-off picks near the extracted mean, not from one
+# picked on the unextracted tree, and the parasitics follow once more
+# because the constraints' port loads came after them.
+read_scene_parasitics $design_dir/edit.spef
+reread_constraints
+read_scene_parasitics $design_dir/edit.spef
 report_timing_corners "edited, extracted as at sign-off"
 report_port_paths "edited, extracted as at sign-off"
 
