@@ -3,6 +3,7 @@
 set -uo pipefail
 
 out=${OWN_CHECKS:-build/own_checks}/scan
+top_dir=${SCAN_TOP_DIR:-build/acq_top}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 pattern=63
 failed=0
@@ -40,20 +41,21 @@ mkdir -p "$out"
 
 # the final database where the layout has one, else the placed one
 database() {
-  if [ -f "build/$1/final/final.odb" ]; then
-    echo "build/$1/final/final.odb"
+  if [ -f "$1/final/final.odb" ]; then
+    echo "$1/final/final.odb"
   else
-    echo "build/$1/2_place.odb"
+    echo "$1/2_place.odb"
   fi
 }
 
-# Netlist and chain trace of a level: $1 level, $2 trace of the block inside
+# Netlist and chain trace of a level: $1 level, $2 its build folder, $3
+# trace of the block inside
 write_level() {
   local db
-  db=$(database "$1")
+  db=$(database "$2")
   [ -f "$db" ] || give_up "no database for $1 ($db)"
   echo "scan $1: netlist and chains from $db"
-  env SCAN_DB="$db" SCAN_NETLIST="$out/$1.v" SCAN_TRACE="$out/$1.chains.tsv" SCAN_BLOCK_TRACE="$2" \
+  env SCAN_DB="$db" SCAN_NETLIST="$out/$1.v" SCAN_TRACE="$out/$1.chains.tsv" SCAN_BLOCK_TRACE="$3" \
     $SCAN_PNR scripts/scan_netlist.tcl > "$out/$1.trace.log" 2>&1
   local status=$?
   grep '^FAIL' "$out/$1.trace.log"
@@ -64,7 +66,7 @@ write_level() {
   verdict 0 "scan $1 trace: $(grep -m1 'scan flops on' "$out/$1.trace.log" | sed 's/^scan trace: //')"
 }
 
-write_level acq_bank "" || exit 1
+write_level acq_bank build/acq_bank "" || exit 1
 
 # The flow's own record of the bank's chains must agree with the trace
 if cut -f1,2 "$out/acq_bank.chains.tsv" | cmp -s - build/acq_bank/scan_chains.tsv; then
@@ -73,7 +75,7 @@ else
   verdict 1 "scan acq_bank record: build/acq_bank/scan_chains.tsv differs from the trace"
 fi
 
-write_level acq_top "$out/acq_bank.chains.tsv" || exit 1
+write_level acq_top "$top_dir" "$out/acq_bank.chains.tsv" || exit 1
 
 # With --broken, two flops of the bank trade their scan inputs, which the
 # check must reject
