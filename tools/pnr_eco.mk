@@ -79,15 +79,11 @@ check-pins-eco-broken:
 	if [ $$result -eq 1 ]; then echo "PASS the pin check rejects the base's pins"; \
 	else echo "FAIL the pin check on the base's pins ended with status $$result"; exit 1; fi
 
-# The scan shift reads build/acq_bank and build/acq_top, so it runs in a
-# folder whose build/acq_top is the revision's
+# the scan shift through the revision's chains, with the base's bank
 ECO_SCAN = $(ECO)/scan_check
 check-scan-eco: hold-eco
-	rm -rf $(ECO_SCAN) && mkdir -p $(ECO_SCAN)/build
-	ln -s $(abspath scripts) $(abspath models) $(abspath tb) $(ECO_SCAN)/
-	ln -s $(abspath $(BANK_DIR)) $(ECO_SCAN)/build/acq_bank
-	ln -s $(abspath $(ECO)) $(ECO_SCAN)/build/acq_top
-	cd $(ECO_SCAN) && $(check_env) OWN_CHECKS=$(abspath $(ECO_SCAN))/out taskset -c $(ECO_CPUS) scripts/scan_shift.sh
+	rm -rf $(ECO_SCAN)
+	$(check_env) OWN_CHECKS=$(ECO_SCAN) SCAN_TOP_DIR=$(ECO) taskset -c $(ECO_CPUS) scripts/scan_shift.sh
 
 equiv-eco-final: hold-eco
 	@$(call prove_final,acq_top,$(ECO),$(ECO_FINAL)/final.v,equiv_final,$(eco_files),acq_bank)
