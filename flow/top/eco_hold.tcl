@@ -88,6 +88,13 @@ report_bank_paths "after the trim"
 # hold at the fast corner in both modes, with a margin for the new nets,
 # which are timed on estimates until they are routed
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# The scan enable's leaves were grouped at the first placement, and the
+# final one spreads some of them over 150 um of the spine. Their slew is
+# repaired here on the same parasitics, to 90% of the library's limit.
+set cell_slew_limit 320
+set_max_transition [expr {0.9 * $cell_slew_limit}] [current_design]
+repair_constant_nets
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"
