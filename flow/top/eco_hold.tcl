@@ -90,11 +90,18 @@ report_bank_paths "after the trim"
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # The scan enable's leaves were grouped at the first placement, and the
-# final one spreads some of them over 150 um of the spine. Their slew is
-# repaired here on the same parasitics, to 90% of the library's limit.
+# final one spreads some of them over 150 um of the spine. Case analysis
+# holds scan_en in both modes, which hides its slew from the timer but not
+# from the sign-off, so it is lifted and the slew repaired on the same
+# parasitics, to 90% of the cells' limit.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
 set cell_slew_limit 320
 set_max_transition [expr {0.9 * $cell_slew_limit}] [current_design]
-repair_constant_nets
+repair_design
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"
