@@ -30,8 +30,11 @@ read_scene_parasitics $design_dir/edit.spef
 report_timing_corners "edited, extracted as at sign-off"
 report_port_paths "edited, extracted as at sign-off"
 
+# slew and load limits on the extracted wires first
+repair_constant_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_floor
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"

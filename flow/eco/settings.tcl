@@ -26,3 +26,8 @@ set kept_patterns {spare_* clock_* clkbuf_* scan_enable_tree_*}
 # repairs after the edit, in ps
 set eco_setup_margin 5
 set eco_hold_margin 6
+
+# Ends that the hold margin cannot reach without breaking setup get a
+# second pass at this smaller one. On the sign-off's extraction, rpt_ready
+# into rpt_valid leaves about 16 ps between setup at SS and hold at FF.
+set eco_hold_floor 2
