@@ -135,10 +135,7 @@ puts "eco: [follow_edits]"
 puts "eco: [follow_edits -detailed]"
 report_port_paths "edited, the router's extraction"
 
-# The new registers' scan enable nets must be repaired with the case ports,
-# since a plain repair leaves nets under case analysis alone. Joined to the
-# nearest flop's enable, a report register by the east pins stretched that
-# net over 230 um, and its slew reached 640 ps at SS.
+# the nets of ports under case analysis too
 repair_constant_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

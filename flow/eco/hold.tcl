@@ -35,6 +35,20 @@ repair_constant_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_floor
+
+# Case analysis holds scan_en in both modes, so the timer measures no slew
+# on the scan enable's nets, while the sign-off does. The report registers
+# joined the nearest flop's enable net, which then spread over 235 um and
+# reached 642 ps at SS. The case is lifted and the slew repaired on the
+# same parasitics, to 90% of the cells' limit.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
+set cell_slew_limit 320
+set_max_transition [expr {0.9 * $cell_slew_limit}] [current_design]
+repair_design
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"
