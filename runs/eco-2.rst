@@ -62,8 +62,12 @@ Fixes
   the base's extraction for every scene too.
 * The repair after the edit buffers the nets of ports under case analysis
   too (``repair_constant_nets``), and so does the second repair on the
-  extraction, where it buffered ``eco_058553_/A``. The scan enable nets were
-  not mended by this, as the last section explains.
+  extraction, where it buffered ``eco_058553_/A``.
+* Case analysis holds scan_en in both modes, and the layout tool's timer
+  measures no slew on a net held constant, so neither repair saw the scan
+  enable nets. After its hold passes, the second repair lifts that case and
+  repairs slew to 90% of the cells' 320 ps limit, as the base's last repair
+  does. It buffered 16 nets and resized 3 cells.
 * Once the reference is right, rpt_ready into rpt_valid leaves about 16 ps
   between setup at SS and hold at FF. The 6 ps hold margin could not be
   reached there without breaking setup, so that end stayed at -0.9 ps. A
@@ -87,9 +91,9 @@ rpt_ready in (setup, hold), flow    +3.9, +4.4 ps       +8.9, +3.4 ps
 rpt_valid and rpt_data out, flow    +6.3, +24.6 ps      +9.8, +34.3 ps
 smp_* to the sample registers       +48.1, +32.1 ps     +65.2, +26.3 ps
 setup at sign-off, func SS          -1.2 ps             +9.4 ps
-hold at sign-off, func FF           +8.3 ps             +4.9 ps
-shift hold at sign-off, SS and FF   +25.3, +8.3 ps      +24.7, +4.9 ps
-pins over the slew limit at SS      48                  46
+hold at sign-off, func FF           +8.3 ps             +5.1 ps
+shift hold at sign-off, SS and FF   +25.3, +8.3 ps      +24.7, +5.1 ps
+pins over the slew limit at SS      48                  0
 ==================================  ==================  ==================
 
 The cell count (scripts/eco_count.py against the base's DEF):
@@ -97,16 +101,17 @@ The cell count (scripts/eco_count.py against the base's DEF):
 ========================  =======================  =======================
 cells                     eco-1                    eco-2
 ========================  =======================  =======================
-added                     1,342                    1,205
+added                     1,342                    1,221
 moved                     8                        8
-added and moved           1,350 (2.42% of 3%)      1,213 (2.17% of 3%)
+added and moved           1,350 (2.42% of 3%)      1,229 (2.20% of 3%)
 removed                   129                      129
 spares renamed in place   8                        8
-resized in place          65                       44
+resized in place          65                       46
 ========================  =======================  =======================
 
 The second repair adds 347 hold buffers, against 485 in eco-1, because it
-no longer pads the shift scenes on unextracted wires.
+no longer pads the shift scenes on unextracted wires, and 16 buffers on the
+scan enable nets.
 
 The router leaves 0 markers, 0 wiring faults and 0 antenna violations. The
 pin check, the scan shift through all 10 chains (chain 3 10,145 flops, chain
@@ -119,7 +124,10 @@ Sign-off groups
 ---------------
 
 Each group was run with ``signoff run signoff/acq_top-eco.toml --only
-GROUPS -j 3`` on the GDS of ``make gds-eco``:
+GROUPS -j 3`` on the GDS of ``make gds-eco``. Slack and electrical were run
+again on the final build. The other groups ran on the build before the
+scan enable repair, which differs from it by 16 buffers and 3 resized cells
+on the scan enable nets.
 
 ===========  =============  ====================================================
 group        items passed   note
@@ -127,9 +135,9 @@ group        items passed   note
 macros       7 of 7         the memories sit inside the bank, not at this level
 routing      6 of 6         wire length 667,360 um
 grid         7 of 7
-slack        48 of 48       setup +9.4 ps (func SS), hold +4.9 ps (FF)
+slack        48 of 48       setup +9.4 ps (func SS), hold +5.1 ps (FF)
 clocks       16 of 16
-electrical   7 of 13        fails slew in both modes at every corner
+electrical   13 of 13       7 of 13 before the scan enable repair
 sdc          21 of 21
 constrained  19 of 19       core_rst_n is bound by set_max_delay alone
 exceptions   3 of 3
@@ -139,20 +147,14 @@ power        4 of 4         427.8 mW
 ir           2 of 2         static, VDD fed at 1,332 points and VSS at 1,152
 ===========  =============  ====================================================
 
-The electrical failure is the scan enable slew described above, still
-46 pins at SS (worst 642 ps against 320), 33 at TT and 11 at FF::
+Before the scan enable repair the electrical group failed slew in both
+modes at every corner, 46 pins at SS, 33 at TT and 11 at FF::
 
     fail slew/func/SS: 46 pins over; worst u_report_pins.rpt_data[61]$_DFFE_PP_/SE 0.6424 ns (at most 0.32)
 
-The case ports' repair did not mend these nets, because the layout tool's
-timer takes a net under case analysis as constant and measures no slew on
-it, so neither its report nor its repair sees them. The sign-off measures
-them. 32 of the pins are report registers and the others base flops on the
-same nets (u_control.u_merge, u_control.u_scheduler.u_slot_control).
-The cause lies in the edit's choice of enable net. The report registers
-need enable nets of their own, with buffers placed among them and fed from
-the scan enable tree, in place of the nearest flop's net. That change and
-a rebuild are still to be made.
+32 of them were report registers and the others base flops on the same nets
+(u_control.u_merge, u_control.u_scheduler.u_slot_control). After it, no pin
+is over the limit at any corner.
 
 What was not run
 ----------------
@@ -164,7 +166,8 @@ What was not run
   0.85 um stand 0.5 um apart. The base grid has since been changed for the
   DRC deck's M8.S.8 rule, so the ECO must be rebuilt once the base is routed
   again, and its DRC judged on that.
-* The electrical group fails on the scan enable slew, as above.
+* Macros, routing, grid, clocks, sdc, constrained, exceptions, corners,
+  parasitics, power and ir were not run again on the final build.
 * The sign-off's frozen, equivalence and placement groups were not rerun on
   this layout. The copied cones, the sweep and the new registers' places
   are unchanged from eco-1.
