@@ -617,11 +617,10 @@ typical-only macro views, so its figures are estimates too.
 =========  ============  ============  ============  =======================
 rail       top           bank          sum           run
 =========  ============  ============  ============  =======================
-VDD        2.78%         0.21%         2.99%         route-2, old grid
-VSS        3.04%         0.21%         3.25%         route-2, old grid
-VDD        0.80%                                     route-2's powers on the
-                                                     new grid, OpenROAD
-VSS        0.97%                                     the same
+VDD        2.78%         0.21%         2.99%         route-2, the old grid
+VSS        3.04%         0.21%         3.25%         route-2, the old grid
+VDD        0.74%         0.21%         0.95%         closure-1
+VSS        1.05%         0.21%         1.26%         closure-1
 =========  ============  ============  ============  =======================
 
 Clock tree
@@ -674,12 +673,11 @@ memory clock pin of the flat engine (the top's 11,652 registers and each
 bank's 9,812 registers and 6 memories), and the same spread within each
 bank. The derates are left out because the slack checks already carry them.
 Flat timing (make check-flat) judges it on the sign-off's parasitics and
-prints the timer's derated setup skew beside it. Route-2 gives 65.5 ps
-across the engine, 47.5 ps within each bank and 20.5 ps over the top's
-registers, against a derated 142.1 ps. The top's registers arrive at 422.7
-to 443.2 ps, inside the banks' registers' 397.4 to 462.9 ps, so the hub's
-chain already balances the two, and the memories' 30 ps lead sets the early
-end.
+prints the timer's derated setup skew beside it. Closure-1 gives 71.9 ps
+across the engine, 47.5 ps within each bank and 20.2 ps over the top's
+registers, against a derated 142.1 ps. After the trim the top's registers
+arrive at a mean of 438.3 ps, among the banks' registers' means of 425.0 to
+449.4 ps, and the memories' 30 ps lead sets the early end.
 
 hclk has a small tree of its own for its 458 flops, in the AHB slave and the
 hclk halves of the queues. It is not balanced against core_clk, since the

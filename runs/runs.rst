@@ -148,6 +148,24 @@ banks left out, unless a die is named.
      - 0 (8,135 tracks over the adjusted capacity, none over the full)
      - 0
      - die 635.58 x 316.98 um, 55,768 cells
+   * - closure-1
+     - bank
+     - GDS, whole sign-off from a fresh checkout: SIGNOFF PASS
+     - +28.9 ps
+     - 0
+     - +4.0 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, cells 7,022 um2 (64.9% of rows)
+   * - closure-1
+     - top
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +44.4 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0 (3,838 tracks over the adjusted capacity, none over the full)
+     - 0
+     - die 635.58 x 316.98 um, 55,366 cells
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -178,3 +196,11 @@ both levels from the frozen RTL, and made the first whole sign-off runs
 faults, of which two were mended (a scan net that kept a port's name, and
 scan_in into the banks, listed as static) and two stand in signoff/pending:
 hold into eleven bank inputs, by up to 3.9 ps at FF, and the static drop.
+
+closure-1 rebuilt the top's power grid so that each layer joins only the
+next, with straps of each net on every bank's centre line, added a clock
+trim and the last hold repair on parasitics extracted as the sign-off
+extracts them, and ran both levels from a fresh checkout (record
+closure-1). Both levels pass every check of
+the sign-off command, with the top's drop at 0.74% (VDD) and 1.05% (VSS),
+its grid clean in the DRC deck, hold +9.0 ps at FF and setup +44.4 ps at SS.

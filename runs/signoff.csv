@@ -17,16 +17,16 @@ acq_bank,wire_length_um,284468
 acq_top,bench_hypotheses,12288
 acq_top,bench_workload_end_ns,16852
 acq_top,bench_workload_start_ns,11076
-acq_top,cell_area_um2,8965.87
+acq_top,cell_area_um2,8818.84
 acq_top,core_area_um2,200439
 acq_top,die_area_um2,201466
 acq_top,excepted_endpoints,468
 acq_top,exceptions,16
-acq_top,hold_slack_ns,-0.003877
+acq_top,hold_slack_ns,0.009007
 acq_top,max_delays_ns,5.034
 acq_top,period_ns,0.678
-acq_top,power_mw,427.504
-acq_top,setup_slack_ns,0.040085
+acq_top,power_mw,426.768
+acq_top,setup_slack_ns,0.044363
 acq_top,synth_cells,48270
 acq_top,timed_endpoints,50058
-acq_top,wire_length_um,659993
+acq_top,wire_length_um,655267
