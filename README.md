@@ -26,7 +26,7 @@ runs. The RTL is frozen at commit 51452a2 and the outline fixed at
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +28.9 ps, top +44.4 ps setup slack; flat +28.0 ps | closure-1 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | bank +4.0 ps, top +9.0 ps; flat +4.0 ps | closure-1 |
 | fabric clock | 2.5 ns | met (top slack group) | closure-1 |
-| clock insertion | 640 ps | bank 175 ps; top 430.1 ps mean at its registers, 476.2 ps at the latest register (flow's clock report, SS) | closure-1 |
+| clock insertion | 640 ps | bank 175 ps, top 430.1 ps (the sign-off's clock latency); 476.2 ps at the top's latest register and 482.2 ps at the engine's (flow clock report, flat check, SS) | closure-1 |
 | clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; across the engine 71.9 ps of spread at SS without derates, within each bank 47.5 ps (plan, Clock tree) | closure-1, flat check |
 | port budgets at the port registers | 5% of the period or 30 ps | bank 7.8 ps, top 12.0 ps | closure-1 |
 | SLVT share | 25% of cells | bank 4.7%, top 12.7% | closure-1 |
