@@ -247,8 +247,11 @@ renewed by the top's run.
 Not run
 -------
 
-The flow does not time the typical corner. CI was not run here after its
-lanes changed, so its time is not known. The later revision was not rebuilt
+The flow does not time the typical corner. CI, run on a fresh clone with
+CI=true and an empty HOME after these changes, passed every step in about
+24 minutes: 22.6 minutes of layout lane (bank 5.7, top placement 1.5, top
+routing to the final timing 13.1, gates, equivalence and the reset and scan
+checks 2.3) beside 23.3 minutes of function lane (the top's mutants 21.2). The later revision was not rebuilt
 on this base (runs eco-1 and eco-2 use an earlier base layout, with the M8
 pairs that the deck rejects). The clean checkout's first ``make signoff``
 did not run to its end: the top was redone twice in it, as above, with the

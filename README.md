@@ -103,7 +103,6 @@ broken input (`make own-checks-broken`, `make gate-broken`,
   RTL and on the routed netlists, and not inside the sign-off's bench or
   gate-level runs, whose design check refuses a bench that reaches inside
   the design.
-- CI now runs in lanes, with the bank's checks and the top's early
-  sign-off beside the top's layout, and it carries the top's two
-  extractions and last repair. Its time after these changes was not
-  measured here, so the aim of 30 minutes may still be missed.
+- A whole `make signoff` has not yet run uninterrupted from a fresh
+  checkout: in closure-1 the top was laid out and signed off again twice in
+  that checkout, after the two faults that its run found.
