@@ -62,14 +62,16 @@ sim:
 	tail -n 3 $(SIM)/$(TEST).log
 	grep -q '^BENCH PASS' $(SIM)/$(TEST).log && ! grep -q '^BENCH FAIL' $(SIM)/$(TEST).log
 
-# Sign-off of both levels, then the project's own checks on what they
-# judged. The bank's run may go beside the top's layout (make -j 2), and the
-# top's follows it, since it reads the bank's result, so that one whole
-# sign-off runs at a time. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off of both levels and of the later revision, then the project's own
+# checks on what they judged. The bank's run may go beside the top's layout
+# (make -j 2), the top's follows it, since it reads the bank's result, and
+# the revision's ECO is built beside the top's run and signed off after it,
+# so that one whole sign-off runs at a time. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-bank signoff-top project-checks
-signoff: project-checks
+.PHONY: signoff-bank signoff-top signoff-eco project-checks eco-checks
+signoff: project-checks eco-checks
 
 signoff-bank: synth-bank $(BANK_LAYOUT)
 	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -79,6 +81,12 @@ signoff-top: signoff-bank synth-top $(TOP_LAYOUT) $(SIGNOFF_INPUTS)
 
 project-checks: signoff-top
 	$(MAKE) $(PROJECT_CHECKS)
+
+signoff-eco: signoff-top pnr-eco
+	signoff run signoff/acq_top-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+eco-checks: signoff-eco
+	$(MAKE) $(ECO_CHECKS)
 
 # Constraints and taps before routing, on the placed DEF where the layout flow
 # names one (BANK_EARLY, TOP_EARLY), else on the synthesized netlist.

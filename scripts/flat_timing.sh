@@ -4,6 +4,10 @@ set -uo pipefail
 
 out=${OWN_CHECKS:-build/own_checks}/flat
 levels=(acq_bank acq_top)
+# The top's build folder may be another revision's (FLAT_TOP_BUILD, such as
+# acq_top-eco), with its constraints in FLAT_SDC_DIR
+declare -A build_name=([acq_bank]=acq_bank [acq_top]=${FLAT_TOP_BUILD:-acq_top})
+sdc_dir=${FLAT_SDC_DIR:-constraints}
 broken=0
 if [ "${1:-}" = "--broken" ]; then
   broken=1
@@ -31,8 +35,9 @@ mkdir -p "$out"
 # estimates, and the placed one has no clock tree yet, so clocks stay ideal.
 extracted=1
 for level in "${levels[@]}"; do
-  for file in build/signoff/$level/layout/final.v build/signoff/$level/parasitics/{SS,FF}.spef; do
-    if [ ! -f "$file" ] || { [ -f "build/$level/final/final.odb" ] && [ "$file" -ot "build/$level/final/final.odb" ]; }; then
+  name=${build_name[$level]}
+  for file in build/signoff/$name/layout/final.v build/signoff/$name/parasitics/{SS,FF}.spef; do
+    if [ ! -f "$file" ] || { [ -f "build/$name/final/final.odb" ] && [ "$file" -ot "build/$name/final/final.odb" ]; }; then
       extracted=0
     fi
   done
@@ -43,9 +48,10 @@ if [ $extracted -eq 1 ]; then
   parasitics=extracted
   clocks=propagated
   for level in "${levels[@]}"; do
-    netlist[$level]=build/signoff/$level/layout/final.v
-    spef[$level,slow]=build/signoff/$level/parasitics/SS.spef
-    spef[$level,fast]=build/signoff/$level/parasitics/FF.spef
+    name=${build_name[$level]}
+    netlist[$level]=build/signoff/$name/layout/final.v
+    spef[$level,slow]=build/signoff/$name/parasitics/SS.spef
+    spef[$level,fast]=build/signoff/$name/parasitics/FF.spef
   done
   echo "flat: sign-off's final netlists and extracted parasitics"
 else
@@ -53,9 +59,9 @@ else
   parasitics=estimated
   clocks=propagated
   for level in "${levels[@]}"; do
-    db=build/$level/final/final.odb
+    db=build/${build_name[$level]}/final/final.odb
     if [ ! -f "$db" ]; then
-      db=build/$level/2_place.odb
+      db=build/${build_name[$level]}/2_place.odb
       clocks=ideal
     fi
     [ -f "$db" ] || give_up "no database for $level ($db)"
@@ -89,7 +95,7 @@ failed=0
 for mode in func shift; do
   for corner in slow fast; do
     log=$out/$mode.$corner.log
-    env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS=$parasitics FLAT_CLOCKS=$clocks \
+    env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc_dir/acq_top_$mode.sdc FLAT_PARASITICS=$parasitics FLAT_CLOCKS=$clocks \
       FLAT_TOP_NETLIST="${netlist[acq_top]}" FLAT_BANK_NETLIST="${netlist[acq_bank]}" \
       FLAT_TOP_SPEF="${spef[acq_top,$corner]}" FLAT_BANK_SPEF="${spef[acq_bank,$corner]}" \
       $FLAT_STA scripts/flat_timing.tcl > "$log" 2>&1

@@ -21,7 +21,7 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_
 }
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set sdc constraints/acq_top_$mode.sdc
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/acq_top_$mode.sdc"}]
 set label "flat $mode $corner"
 foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_BANK_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_BANK_SPEF) $sdc] {
   if {![file exists $file]} {

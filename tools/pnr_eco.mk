@@ -90,3 +90,20 @@ equiv-eco-final: hold-eco
 	@tail -n 2 $(ECO)/logs/equiv_final.log
 
 pnr-eco: layout-eco timing-eco gds-eco eco-count check-pins-eco check-scan-eco
+
+# Flat timing of the revision across the hierarchy, on the sign-off's
+# netlists and extraction of the revision and of the bank
+check-flat-eco:
+	$(check_env) OWN_CHECKS=$(ECO)/own_checks FLAT_TOP_BUILD=acq_top-eco FLAT_SDC_DIR=$(ECO)/constraints \
+	  scripts/flat_timing.sh
+
+# The sample latency monitor on the revision's routed netlists
+check-latency-eco-gates: SAMPLE_LATENCY := 5
+check-latency-eco-gates: hold-eco
+	$(latency_env) taskset -c $(LATENCY_CPUS) tb/sample_latency.py --out $(ECO)/sample_latency --rtl $(ECO)/rtl \
+	  --top-netlist $(ECO_FINAL)/final.v --tests samples top
+
+# what make signoff runs on the revision after its sign-off
+ECO_CHECKS = eco-count eco-count-broken check-pins-eco check-scan-eco equiv-eco-final check-flat-eco \
+  check-latency-eco check-latency-eco-gates
+.PHONY: check-flat-eco check-latency-eco-gates
