@@ -103,7 +103,14 @@ check-latency-eco-gates: hold-eco
 	$(latency_env) taskset -c $(LATENCY_CPUS) tb/sample_latency.py --out $(ECO)/sample_latency --rtl $(ECO)/rtl \
 	  --top-netlist $(ECO_FINAL)/final.v --tests samples top
 
+# Insertion, skew and SLVT share of the revision's routed top, the banks at
+# their views, to compare with the base's clock report
+clock-eco: hold-eco
+	$(STAMP) -l $(ECO)/logs/clock_report.log $(ECO)/stamps/clock_report $(ECO_FINAL)/final.odb $(ECO_SDC_ALL) \
+	  $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST) scripts/clock_report.tcl $(ECO_FLOW) -- \
+	  env $(eco_env) CLOCK_LEVEL=top CLOCK_DB=$(ECO_FINAL)/final.odb taskset -c $(ECO_CPUS) $(ECO_PNR) scripts/clock_report.tcl
+
 # what make signoff runs on the revision after its sign-off
 ECO_CHECKS = eco-count eco-count-broken check-pins-eco check-scan-eco equiv-eco-final check-flat-eco \
-  check-latency-eco check-latency-eco-gates
-.PHONY: check-flat-eco check-latency-eco-gates
+  check-latency-eco check-latency-eco-gates clock-eco
+.PHONY: check-flat-eco check-latency-eco-gates clock-eco
