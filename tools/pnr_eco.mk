@@ -110,7 +110,15 @@ clock-eco: hold-eco
 	  $(SDC_SOURCES) $(BANK_SLOW) $(BANK_FAST) scripts/clock_report.tcl $(ECO_FLOW) -- \
 	  env $(eco_env) CLOCK_LEVEL=top CLOCK_DB=$(ECO_FINAL)/final.odb taskset -c $(ECO_CPUS) $(ECO_PNR) scripts/clock_report.tcl
 
+# the layout picture of the revision's routed top
+.PHONY: picture-eco
+picture-eco: hold-eco
+	$(STAMP) -l $(ECO)/logs/picture.log $(ECO)/stamps/picture $(ECO_FINAL)/final.def flow/top/picture.tcl -- \
+	  bash -c 'for size in layout:2400 layout_small:640; do \
+	    env QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS) $(BANK_LEF)" DEF=$(ECO_FINAL)/final.def \
+	      IMAGE=$(ECO)/$${size%%:*}.png PIXELS=$${size#*:} $(OPENROAD) -no_init -exit flow/top/picture.tcl || exit 1; done'
+
 # what make signoff runs on the revision after its sign-off
 ECO_CHECKS = eco-count eco-count-broken check-pins-eco check-scan-eco equiv-eco-final check-flat-eco \
-  check-latency-eco check-latency-eco-gates clock-eco
+  check-latency-eco check-latency-eco-gates clock-eco picture-eco
 .PHONY: check-flat-eco check-latency-eco-gates clock-eco
