@@ -80,14 +80,13 @@ it (12.4 ps in route-2).
 Each written file is read again in a fresh session that never sources the
 sign-off's procedure, and the check fails if the file reads any other file,
 if the timer writes it back differently, or if any port's setup or hold
-slack differs from the slack under the project's constraints. The bank's
-files passed (func 558 lines and 352 port delays, shift 552 and 352, the
-slacks of all 181 ports alike), and the check refused a copy with one port
-budget moved by 10 ps and a copy that sources the procedure again
-(``make handoff-sdc-broken``). The tops of both revisions, in their current
-layouts and read with the flow's own extraction, passed as well (func 878
-lines and 546 port delays, shift 858 and 548, the slacks of all 280 ports
-alike).
+slack differs from the slack under the project's constraints. In run
+clean-1 the bank's files passed (func 558 lines and 352 port delays, shift
+552 and 352, the slacks of all 181 ports alike) and so did the base top's
+(func 878 lines and 546 port delays, shift 858 and 548, the slacks of all
+280 ports alike), each read with the sign-off's own extraction. The check
+refused a copy with one port budget moved by 10 ps and a copy that sources
+the procedure again (``make handoff-sdc-broken``).
 
 Outline and pins
 ----------------
@@ -116,10 +115,11 @@ hclk               S      1      x 324.348         M5      83
 VDD, VSS           face          80 straps each    M9
 =================  =====  =====  ================  ======  =========================
 
-In the later revision (eco-1) smp_valid, smp_i[3:0] and smp_q[3:0] stand
-on the north edge at x 1.5 to 9.5 um on M5, in that order from the west, and
-the west edge has no pins. The bank's 179 signal pins stand on its north
-edge on M5, x 1.07 to 110.51 um, and its supply pins are 27 M6 straps a net.
+In the later revision (eco-3) smp_valid, smp_i[3:0] and smp_q[3:0] stand
+on the north edge at x 1.50 to 9.52 um on M5, orders 1 to 9, in that order
+from the west (smp_i[3] first of its bus), and the west edge has no pins.
+The bank's 179 signal pins stand on its north edge on M5, x 1.07 to
+110.51 um, and its supply pins are 27 M6 straps a net.
 The bottom row of banks is placed R0 and the top row MX, so every bank's
 pins face the spine.
 
@@ -132,33 +132,32 @@ its own insertion. The chip should take the mean arrival at the port
 registers as the block's insertion, because every port budget counts from
 it. The Liberty views carry it in each arc.
 
-=========================================  =============  =============  =================
-core_clk, from the pin                     SS             FF             source
-=========================================  =============  =============  =================
-mean arrival at the port registers         421.0 ps       264.3 ps       route-2 sign-off
-insertion to registers and bank pins       382.7 to       259.1 to       clock report,
-                                           497.2 ps       341.5 ps       closure flow
-skew over the top's registers alone        24.0 ps        21.4 ps        clock report,
-                                                                         closure flow
-top's registers' mean, banks' registers'   449.3 ps,                     closure-1, after
-mean                                       451.3 ps                      the clock trim
-spread across the engine, no derates       65.5 ps                       route-2, flat
-                                                                         check
-spread within each bank, no derates        47.5 ps                       route-2, flat
-                                                                         check
-=========================================  =============  =============  =================
+==========================================  ==============  ==============  ==============
+core_clk, from the pin                      base, SS        base, FF        later, SS
+==========================================  ==============  ==============  ==============
+mean arrival at the port registers          430.1 ps        269.3 ps        431.1 ps
+insertion to registers and bank pins        367.1 to        246.6 to        367.1 to
+                                            476.2 ps        325.9 ps        480.6 ps
+skew over the top's registers alone         21.1 ps         18.7 ps         23.1 ps
+spread across the engine, no derates        71.9 ps         53.8 ps         74.4 ps
+spread within each bank, no derates         47.5 ps                         47.5 ps
+==========================================  ==============  ==============  ==============
 
-The clock report is the flow's own, read from the routed base top that the
-closure flow left in the shared build, and closure-1's sign-off figures
-replace it when that run ends. The flat check's spread is measured over
-every register and memory clock pin of the engine, without the 5% derates,
-which the slack checks already carry.
+The mean arrival at the port registers is the sign-off's (clean-1, and
+clean-1's run of the later revision). Insertion and the top's own skew come
+from the flow's clock report of each routed top (``make clock-top``,
+``make clock-eco``), with the banks at their views. The spreads are the
+flat check's (``make check-flat``, ``make check-flat-eco``), over every
+register and memory clock pin of the engine at SS, without the 5% derates,
+which the slack checks already carry, and the same within each bank; the FF
+spread is reported beside it and not judged.
 
 The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
-across the engine. hclk reaches its 470 registers in 103.7 to 128.6 ps at SS
-(clock report, closure flow) and its port registers at a mean of 109.7 ps
-(route-2 sign-off). The later revision keeps the base's tree and adds its new port registers to
-existing leaves, so these figures hold for it until its own sign-off.
+across the engine. hclk reaches its 470 registers in 98.6 to 123.3 ps at SS
+and 58.2 to 76.0 ps at FF in both revisions (clock reports), and its port
+registers at a mean of 110.4 ps at SS and 66.6 ps at FF (clean-1 sign-off).
+The later revision adds no clock cell: its 138 new registers are new sinks
+of existing leaves.
 
 Port budgets
 ------------
@@ -207,19 +206,21 @@ in ``signoff/acq_top.bumps.toml``, four points on each strap under a pad
 The static drop allowed on each rail is 3% of 0.70 V, and it is all spent
 inside the block, so the chip must deliver the supply at the bumps:
 
-===========  =======  ========  ====================================  =========
-part         share    at 0.70   measured                              run
-===========  =======  ========  ====================================  =========
-top          2.5%     17.5 mV   VDD 2.78%, VSS 3.04% on the old grid  route-2
-bank         0.5%     3.5 mV    0.21%                                 route-2
-===========  =======  ========  ====================================  =========
+===========  =======  ========  ==============================  =======
+part         share    at 0.70   measured, both revisions        run
+===========  =======  ========  ==============================  =======
+top          2.5%     17.5 mV   VDD 0.74%, VSS 1.05%            clean-1
+bank         0.5%     3.5 mV    0.21% on each rail              clean-1
+sum          3.0%     21.0 mV   VDD 0.95%, VSS 1.26%            clean-1
+===========  =======  ========  ==============================  =======
 
-The top's grid was rebuilt after route-2 with M7, M8 and M9 straps over
-each bank's centre line and supply pins. On route-2's layout and powers,
-OpenROAD's analysis of the new grid gave 0.80% on VDD and 0.97% on VSS
-(closure-1 record), and closure-1's sign-off gives the figure that counts. The block takes 427.5 mW
-at the typical corner on the workload, of which each bank takes 49.1 mW
-(route-2).
+The sign-off's static analysis feeds the top at the bumps' points and draws
+each bank's current at its supply pins. The worst VDD drop stands in
+g_bank[1] and the worst VSS drop in g_bank[2], both at the banks' centres.
+The grid is derived in the Choiseul-ACQ plan, section Power grid and IR
+drop. The block takes 426.8 mW at the typical corner on the workload
+(427.4 mW in the later revision), of which each bank takes 49.1 mW
+(clean-1).
 
 Typical-only memories
 ---------------------
@@ -239,7 +240,11 @@ and both clocks run at 100 MHz from the tester. The block has ten chains
 between scan_in[k] and scan_out[k]. Chains 0 to 7 pass through both chains
 of bank k and then about a hundred of the top's flops, chain 8 holds the
 rest of the core_clk flops and chain 9 the hclk flops, so no chain crosses
-between the clocks. The longest chain has 9,911 flops, about 99 us a load.
+between the clocks. In the base the longest chain has 10,016 flops, about
+100 us a load at 100 MHz. The later revision puts its 129 report registers
+on chain 3 (10,145 flops) and its ninth sample register on chain 8 (10,009),
+and its eight other sample registers take the spare flops' places on the
+chains.
 The 24 flops of the six reset synchronizers are on no chain. The kit's scan
 flop has only an inverting output, so every stage of a chain inverts, and
 the pattern tool must take the inversions from the netlist.
@@ -263,10 +268,8 @@ the searches.
 Sign-off state
 --------------
 
-The bank passes every check of its sign-off (route-2). The top's route-2
-sign-off missed hold into the banks' inputs by 3.9 ps at FF, its static drop
-and three DRC rules of its power grid. The closure run (closure-1) signs off
-the top with the rebuilt grid, the clock trim and the last hold repair, and
-its results replace the route-2 figures above when it ends. The later
-revision has not been signed off. The README keeps the current table of
-targets against results.
+Run clean-1, one ``make -j2 signoff`` from a fresh clone with an empty
+build folder, gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco, and
+every project check passed on the same databases. The README keeps the
+table of targets against results for both revisions, and runs/clean-1.rst
+and runs/eco-3.rst the records.

@@ -166,6 +166,60 @@ banks left out, unless a die is named.
      - 0 (3,838 tracks over the adjusted capacity, none over the full)
      - 0
      - die 635.58 x 316.98 um, 55,366 cells
+   * - eco-1
+     - top-eco
+     - ECO on an older base top, sign-off groups: setup missed
+     - -1.2 ps
+     - not kept
+     - +8.3 ps (FF)
+     - 0
+     - not run
+     - 1,350 of 55,836 cells added or moved (2.42%)
+   * - eco-2
+     - top-eco
+     - the same, shift hold and slew repaired: slack and electrical pass
+     - +9.4 ps
+     - 0
+     - +5.1 ps (FF)
+     - 0
+     - not run
+     - 1,229 of 55,836 cells added or moved (2.20%)
+   * - eco-3
+     - top-eco
+     - ECO on the signed-off base: GDS, sign-off groups
+     - +4.3 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0
+     - 1,060 of 55,366 cells added or moved (1.91%), 56,269 cells
+   * - clean-1
+     - bank
+     - one make signoff from a fresh clone: SIGNOFF PASS
+     - +28.9 ps
+     - 0
+     - +4.0 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, cells 7,022 um2 (64.9% of rows)
+   * - clean-1
+     - top
+     - the same run: SIGNOFF PASS
+     - +44.4 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0 (3,838 tracks over the adjusted capacity, none over the full)
+     - 0
+     - die 635.58 x 316.98 um, 55,366 cells
+   * - clean-1
+     - top-eco
+     - the same run: SIGNOFF PASS
+     - +4.3 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 56,269 cells
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -204,3 +258,15 @@ extracts them, and ran both levels from a fresh checkout (record
 closure-1). Both levels pass every check of
 the sign-off command, with the top's drop at 0.74% (VDD) and 1.05% (VSS),
 its grid clean in the DRC deck, hold +9.0 ps at FF and setup +44.4 ps at SS.
+
+eco-1 and eco-2 built the later revision as an ECO on a base top whose M8
+grid the DRC deck later refused (records eco-1, eco-2). eco-3 built it on
+the signed-off base with the same scripts (record eco-3): 1.91% of the
+cells added or moved, the clock tree unchanged, setup +4.3 ps and hold
++9.0 ps at sign-off.
+
+clean-1 is one uninterrupted ``make -j2 signoff`` from a fresh clone with an
+empty build folder (record clean-1). It rebuilt both levels and the later
+revision and gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco, with
+every project check passing; the base's figures and DEF files equal
+closure-1's.

@@ -30,3 +30,19 @@ acq_top,setup_slack_ns,0.044363
 acq_top,synth_cells,48270
 acq_top,timed_endpoints,50058
 acq_top,wire_length_um,655267
+acq_top-eco,bench_hypotheses,12288
+acq_top-eco,bench_workload_end_ns,16854
+acq_top-eco,bench_workload_start_ns,11076
+acq_top-eco,cell_area_um2,8921.74
+acq_top-eco,core_area_um2,200439
+acq_top-eco,die_area_um2,201466
+acq_top-eco,excepted_endpoints,468
+acq_top-eco,exceptions,16
+acq_top-eco,hold_slack_ns,0.009007
+acq_top-eco,max_delays_ns,5.034
+acq_top-eco,period_ns,0.678
+acq_top-eco,power_mw,427.402
+acq_top-eco,setup_slack_ns,0.004347
+acq_top-eco,synth_cells,48892
+acq_top-eco,timed_endpoints,50594
+acq_top-eco,wire_length_um,666969

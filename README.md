@@ -11,42 +11,50 @@ built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 
 ## Targets and results
 
-Both levels are signed off. The sign-off command gives SIGNOFF PASS at acq_bank
-(28 checks) and at acq_top (29 checks), and every project check passes on
-the same databases (run closure-1). The run began as one `make -j2 signoff`
-from a fresh checkout with an empty `build/`. The bank passed there as
-built. The top's run found two faults (the M8 spacing of its new grid and
-the slew of one scan enable leaf), and after each fix the top was laid out
-and signed off again in that checkout with the commands that `make signoff`
-runs. The RTL is frozen at commit 51452a2 and the outline fixed at
-635.58 x 316.98 um. `signoff/pending` is empty.
+Both levels and the later revision are signed off. One
+`make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+02f6c59 with an empty `build/` ran uninterrupted (run clean-1, 4 hours),
+rebuilt both levels and the later revision's ECO to GDS, and gave SIGNOFF
+PASS at acq_bank (27 checks), acq_top (28) and acq_top-eco (29),
+and every project check passed on the same databases. The sign-off's lock
+check had no locked copies to compare in that clone and was not applicable
+there; `signoff lock` in the working checkout passed. The RTL is frozen at
+commit 51452a2 (the later revision adds its patch in `eco/`) and the
+outline fixed at 635.58 x 316.98 um. `signoff/pending` is empty. Release
+1.0 has not been made (see Open).
 
-| target | limit | measured | run |
+| target | limit | base (acq_bank, acq_top) | later revision (acq_top-eco) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +28.9 ps, top +44.4 ps setup slack; flat +28.0 ps | closure-1 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | bank +4.0 ps, top +9.0 ps; flat +4.0 ps | closure-1 |
-| fabric clock | 2.5 ns | met (top slack group) | closure-1 |
-| clock insertion | 640 ps | bank 175 ps, top 430.1 ps (the sign-off's clock latency); 476.2 ps at the top's latest register and 482.2 ps at the engine's (flow clock report, flat check, SS) | closure-1 |
-| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; across the engine 71.9 ps of spread at SS without derates, within each bank 47.5 ps (plan, Clock tree) | closure-1, flat check |
-| port budgets at the port registers | 5% of the period or 30 ps | bank 7.8 ps, top 12.0 ps | closure-1 |
-| SLVT share | 25% of cells | bank 4.7%, top 12.7% | closure-1 |
-| static IR drop, bank | 0.5% per rail | 0.21% | closure-1 |
-| static IR drop, top | 2.5% per rail | VDD 0.74%, VSS 1.05% (with the bank's 0.21%, 0.95% and 1.26% of the 3% budget) | closure-1 |
-| router DRC, kit DRC, LVS | clean | router 0 markers, kit DRC and LVS clean, at both levels | closure-1 |
-| bank utilization | 62% of row area at the start | 62.1% floorplan, 64.9% final | closure-1 |
-| outline | about 2:1 | 635.58 x 316.98 um (2.005:1, 0.2015 mm2); bank 147.74 x 142.83 um | closure-1 |
-| cells | about 318,000 | 8 x 37,241 + 48,270 synthesized = 346,198; 55,366 placed at the top | closure-1 |
-| hypotheses in real time | 12,288 | 12,288 | testbench, workload run |
-| sample pin to segment buffer | 6 cycles (4 in the base) | 4 cycles in every bank, on the RTL and on the routed netlists of both levels | own check, closure-1 |
-| netlist equal to RTL | proved | synthesized and routed netlists of both levels proved | closure-1, CI |
-| testbench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs pass at RTL and gate level; 100% lines and branches at both levels; top 28 of 30 and 16 of 20, bank 30 of 30 and 16 of 20 | closure-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | bank +28.9 ps, top +44.4 ps setup slack; flat +28.0 ps | +4.3 ps setup slack (rpt_ready into the report registers); flat +5.1 ps |
+| hold at FF | 0 ps slack, 8 ps uncertainty | bank +4.0 ps, top +9.0 ps; flat +4.0 ps | +9.0 ps; flat +4.0 ps |
+| fabric clock | 2.5 ns | met (top slack group) | met (slack group) |
+| sample port budget | 305 ps in | met | met, pins on the north edge west of x = 317.79 um |
+| report port budgets | 339 ps (base), 441 ps (later) in and out | met | rpt_ready in +4.2 ps setup, +8.1 ps hold, rpt_valid and rpt_data out +9.7 ps and +33.2 ps (flow, on the sign-off's extraction) |
+| clock insertion | 640 ps | bank 175 ps, top 430.1 ps (the sign-off's clock latency); 476.2 ps at the top's latest register, 482.2 ps across the engine (clock report, flat check, SS) | 431.1 ps (sign-off); 480.6 ps at the top's latest register (clock report) |
+| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps at SS without derates, 47.5 ps within each bank | the same bank; engine spread 74.4 ps at SS without derates, 47.5 ps within each bank |
+| port budgets at the port registers | 5% of the period or 30 ps | bank 7.8 ps, top 12.0 ps | 17.8 ps |
+| SLVT share | 25% of cells | bank 4.7%, top 12.7% | 12.5% |
+| static IR drop, bank | 0.5% per rail | 0.21% | the same bank |
+| static IR drop, top | 2.5% per rail | VDD 0.74%, VSS 1.05% (with the bank's 0.21%, 0.95% and 1.26% of the 3% budget) | VDD 0.74%, VSS 1.05%, as the base |
+| router DRC, kit DRC, LVS | clean | router 0 markers, kit DRC and LVS clean, at both levels | router 0 markers, kit DRC and LVS clean |
+| ECO size | 3% of the base top's cells added or moved | | 1,060 of 55,366 (1.91%) |
+| frozen clock tree, ports, outline | unchanged but the listed sinks | | frozen 4 of 4, 146 sink changes listed |
+| bank utilization | 62% of row area at the start | 62.1% floorplan, 64.9% final | the same bank |
+| outline | about 2:1 | 635.58 x 316.98 um (2.005:1, 0.2015 mm2); bank 147.74 x 142.83 um | the same |
+| cells | about 318,000 | 8 x 37,241 + 48,270 synthesized = 346,198; 55,366 placed at the top | 56,269 placed at the top |
+| hypotheses in real time | 12,288 | 12,288 | 12,288 |
+| sample pin to segment buffer | 6 cycles | 4 cycles in every bank, RTL and routed netlists | 5 cycles in every bank, RTL and routed netlist |
+| netlist equal to RTL | proved | synthesized and routed netlists of both levels proved | ECO netlist proved equal to the patched RTL |
+| testbench, coverage and mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs at RTL and gate level; 100% lines and branches; top 28 of 30 and 16 of 20, bank 30 of 30 and 16 of 20 | every bench and gate-level run passes (bench 16 items, gate level 24); 100% lines and branches; 28 of 30 and 16 of 20 |
 
-The figures are those of run closure-1 (`runs/closure-1.rst`): both levels
-built from the RTL of commit 51452a2 in a fresh checkout with an empty
-`build/`, the bank by the flow of commit 2e7ac1e and the top by that of
-commit 91b3329 (the bank's flow is the same in both). The IR and power
-figures rest on macro views that are typical only, and are estimates.
-`runs/runs.rst` has every run.
+The figures are those of run clean-1 (`runs/clean-1.rst`, and
+`runs/eco-3.rst` for the later revision): the sign-off's, or the project
+check or flow report that the row names. The base layouts' DEF files are the same,
+byte for byte, as those of run closure-1, which built them first. The IR
+and power figures rest on macro views that are typical only, and are
+estimates. `runs/runs.rst` has every run.
+
+![acq_top-eco after the ECO (run eco-3)](runs/eco-3-top.png)
 
 ## Building and testing
 
@@ -71,9 +79,10 @@ written under `build/`.
 | `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
 | `make early` | the sign-off command's early checks on the placed designs |
 | `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
-| `make signoff` | rebuilds both levels and runs the sign-off command on each, the bank first (its run may go beside the top's layout with `make -j2`), then the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds both levels and the later revision and runs the sign-off command on each, whole: the bank first (beside the top's layout with `make -j2`), then the top (beside the revision's ECO), then the revision; then the project's checks on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both revisions and both levels in `build/handoff/`, from the layouts and the last sign-off results (`doc/integration.rst`) |
-| `make eco-top`, `make synth-top-eco`, `make pnr-eco` | the later revision: its RTL patch applied to a copy, its synthesis, and its layout ECO on the routed base top |
+| `make eco-top`, `make synth-top-eco`, `make pnr-eco` | the later revision: its RTL patch applied to a copy, its synthesis, and its layout ECO on the routed base top (with the cell count, the pin check and the scan shift) |
+| `make eco-checks` | the revision's own checks after its sign-off: cell count (and its failing case), pins, scan shift, routed proof, flat timing, sample latency on RTL and routed netlist, clock report, picture |
 
 The sign-off command is the project's sign-off and is not part of this
 repository. The checks that it does not make are the project's own: the
@@ -93,16 +102,11 @@ broken input (`make own-checks-broken`, `make gate-broken`,
 
 ## Open
 
-- The later revision, acq_top-eco, has its RTL patch (`eco/`), its layout
-  ECO on the routed base top (`flow/eco/`, `make pnr-eco`), its sign-off
-  configuration and its hand-off rules, and runs eco-1 and eco-2 record its
-  state. It was built on a base layout from before the last two fixes of
-  the base top, so it must be rebuilt on the signed-off base, and it has had
-  no whole sign-off run. Release 1.0 has not been made.
+- Release 1.0 has not been made. It needs one more `make signoff` from a
+  clean checkout, then `signoff run --release` on acq_bank, acq_top and
+  acq_top-eco, one after another; the three whole runs take about four
+  hours and did not fit after clean-1.
 - The sample latency check runs as one of the project's own checks, on the
   RTL and on the routed netlists, and not inside the sign-off's bench or
   gate-level runs, whose design check refuses a bench that reaches inside
   the design.
-- A whole `make signoff` has not yet run uninterrupted from a fresh
-  checkout: in closure-1 the top was laid out and signed off again twice in
-  that checkout, after the two faults that its run found.
