@@ -19,19 +19,19 @@ Timeline
 Times are those of the stage stamps and the sign-off reports in the run's
 build folder.
 
-===========================================  =============  ===========
-step                                         from           took
-===========================================  =============  ===========
-bank: synthesis to GDS, views and checks     00:30          6 min
-bank sign-off, whole (-j 8)                  00:36          37 min
-top: synthesis to GDS and views (4 threads)  00:36          20 min
-later revision: ECO edit to GDS            00:57          17 min
-top sign-off, whole (-j 8)                   01:13          95 min
-later revision's sign-off, whole (-j 8)      02:48          96 min
-project checks of the base                   02:48          27 min
-the revision's own checks                    04:24  7 min
-whole run                                    00:30          4 h 01 min
-===========================================  =============  ===========
+=============================================  =============  ===========
+step                                           from           took
+=============================================  =============  ===========
+bank: synthesis to GDS, views and checks       00:30          6 min
+bank sign-off, whole (-j 8)                    00:36          37 min
+top: synthesis to GDS and views (4 threads)    00:36          20 min
+later revision: ECO edit to GDS                00:57          17 min
+top sign-off, whole (-j 8)                     01:13          95 min
+later revision's sign-off, whole (-j 8)        02:48          96 min
+project checks of the base                     02:48          27 min
+the revision's own checks                      04:24          7 min
+whole run                                      00:30          4 h 01 min
+=============================================  =============  ===========
 
 Verdicts
 --------
@@ -118,8 +118,10 @@ carries the fast corner's delay.
 What was not run
 ----------------
 
-* ``signoff run --release`` was not run on any level inside clean-1, so
-  release 1.0 is not made.
+* ``signoff run --release`` was not part of clean-1. It ran afterwards on
+  clean-1's build (record release-1): the bank passed, the top's run was
+  stopped before its DRC, and the revision's was not started, so release
+  1.0 is not made.
 * The revision's clock report and picture (``make clock-eco``,
   ``make picture-eco``) joined its checks after commit 02f6c59 and ran in
   the working build on the same ECO layout, not in the clone.

@@ -51,16 +51,16 @@ the ECO, both timed by the flow on the parasitics that OpenROAD extracts
 from the DEF, which equal the sign-off's (worst setup at SS, worst hold at
 FF, func mode):
 
-================================  ===================  ===================
-path                              base layout          eco-3
-================================  ===================  ===================
-smp_* to the sample registers     +76.4, +35.3 ps      +79.4, +21.3 ps
-sample registers to the intake    (none)               +152.2, +32.0 ps
-rpt_ready to the report registers -14.3, +26.5 ps      +4.2, +8.1 ps
-rpt_valid and rpt_data out        -41.3, +45.4 ps      +9.7, +33.2 ps
-func setup at SS, hold at FF      +44.4, +9.0 ps       +4.2, +8.1 ps
-shift hold at SS and FF           +23.9, +9.0 ps       +24.1, +8.1 ps
-================================  ===================  ===================
+==================================  ===================  ===================
+path                                base layout          eco-3
+==================================  ===================  ===================
+smp_* to the sample registers       +76.4, +35.3 ps      +79.4, +21.3 ps
+sample registers to the intake      (none)               +152.2, +32.0 ps
+rpt_ready to the report registers   -14.3, +26.5 ps      +4.2, +8.1 ps
+rpt_valid and rpt_data out          -41.3, +45.4 ps      +9.7, +33.2 ps
+func setup at SS, hold at FF        +44.4, +9.0 ps       +4.2, +8.1 ps
+shift hold at SS and FF             +23.9, +9.0 ps       +24.1, +8.1 ps
+==================================  ===================  ===================
 
 The base's figures in the last two rows are its sign-off's. The revision's
 worst setup is rpt_ready into the report registers, at 441 ps of the

@@ -270,3 +270,9 @@ empty build folder (record clean-1). It rebuilt both levels and the later
 revision and gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco, with
 every project check passing; the base's figures and DEF files equal
 closure-1's.
+
+release-1 ran ``signoff run --release`` on clean-1's build (record
+release-1). acq_bank passed, with the lock and record checks included. The
+top's release run was stopped before its DRC because it could not end in
+the session, and the revision's was not started, so release 1.0 is not
+made.

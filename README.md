@@ -21,7 +21,8 @@ check had no locked copies to compare in that clone and was not applicable
 there; `signoff lock` in the working checkout passed. The RTL is frozen at
 commit 51452a2 (the later revision adds its patch in `eco/`) and the
 outline fixed at 635.58 x 316.98 um. `signoff/pending` is empty. Release
-1.0 has not been made (see Open).
+1.0 has not been made: the bank has passed its release run, the top and
+the revision have not (see Open).
 
 | target | limit | base (acq_bank, acq_top) | later revision (acq_top-eco) |
 |---|---|---|---|
@@ -32,6 +33,7 @@ outline fixed at 635.58 x 316.98 um. `signoff/pending` is empty. Release
 | report port budgets | 339 ps (base), 441 ps (later) in and out | met | rpt_ready in +4.2 ps setup, +8.1 ps hold, rpt_valid and rpt_data out +9.7 ps and +33.2 ps (flow, on the sign-off's extraction) |
 | clock insertion | 640 ps | bank 175 ps, top 430.1 ps (the sign-off's clock latency); 476.2 ps at the top's latest register, 482.2 ps across the engine (clock report, flat check, SS) | 431.1 ps (sign-off); 480.6 ps at the top's latest register (clock report) |
 | clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps at SS without derates, 47.5 ps within each bank | the same bank; engine spread 74.4 ps at SS without derates, 47.5 ps within each bank |
+| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | 54.7 ps (report registers on leaves by the east pins) |
 | port budgets at the port registers | 5% of the period or 30 ps | bank 7.8 ps, top 12.0 ps | 17.8 ps |
 | SLVT share | 25% of cells | bank 4.7%, top 12.7% | 12.5% |
 | static IR drop, bank | 0.5% per rail | 0.21% | the same bank |
@@ -102,10 +104,11 @@ broken input (`make own-checks-broken`, `make gate-broken`,
 
 ## Open
 
-- Release 1.0 has not been made. It needs one more `make signoff` from a
-  clean checkout, then `signoff run --release` on acq_bank, acq_top and
-  acq_top-eco, one after another; the three whole runs take about four
-  hours and did not fit after clean-1.
+- Release 1.0 has not been made. On clean-1's build, `signoff run
+  --release` passed on acq_bank (29 checks, lock and record included). The
+  release run of acq_top was stopped before its DRC because it could not
+  end in the session, and that of acq_top-eco was not started; both are
+  still to run, one after the other (`runs/release-1.rst`).
 - The sample latency check runs as one of the project's own checks, on the
   RTL and on the routed netlists, and not inside the sign-off's bench or
   gate-level runs, whose design check refuses a bench that reaches inside
