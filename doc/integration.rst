@@ -272,6 +272,8 @@ Run clean-1, one ``make -j2 signoff`` from a fresh clone with an empty
 build folder, gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco, and
 every project check passed on the same databases. The README keeps the
 table of targets against results for both revisions, and runs/clean-1.rst
-and runs/eco-3.rst the records. Release 1.0 is not made: the bank has passed
-its release run, and the release runs of the top and of the later revision
-are still to run (runs/release-1.rst).
+and runs/eco-3.rst the records. Release 1.0 is made: ``signoff run
+--release`` gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco on
+clean-1's build (runs/release-1.rst), and the sign-off results in the
+hand-off views are those release runs'. The release note is
+doc/release-1.0.rst.

@@ -220,6 +220,33 @@ banks left out, unless a die is named.
      - 0
      - 0
      - die 635.58 x 316.98 um, 56,269 cells
+   * - release-1
+     - bank
+     - signoff run --release on clean-1's build: SIGNOFF PASS
+     - +28.9 ps
+     - 0
+     - +4.0 ps (FF)
+     - as clean-1
+     - 0
+     - as clean-1
+   * - release-1
+     - top
+     - signoff run --release on clean-1's build: SIGNOFF PASS
+     - +44.4 ps
+     - 0
+     - +9.0 ps (FF)
+     - as clean-1
+     - 0
+     - as clean-1
+   * - release-1
+     - top-eco
+     - signoff run --release on clean-1's build: SIGNOFF PASS
+     - +4.3 ps
+     - 0
+     - +9.0 ps (FF)
+     - as clean-1
+     - 0
+     - as clean-1
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -271,8 +298,8 @@ revision and gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco, with
 every project check passing; the base's figures and DEF files equal
 closure-1's.
 
-release-1 ran ``signoff run --release`` on clean-1's build (record
-release-1). acq_bank passed, with the lock and record checks included. The
-top's release run was stopped before its DRC because it could not end in
-the session, and the revision's was not started, so release 1.0 is not
-made.
+release-1 ran ``signoff run --release`` on clean-1's build, one level at a
+time (record release-1): SIGNOFF PASS at acq_bank (29 checks), acq_top (30)
+and acq_top-eco (31), with the lock and record checks included. A first
+top run, stopped before its DRC at the end of a session, was made again
+whole. Release 1.0 is made (doc/release-1.0.rst).

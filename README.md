@@ -20,9 +20,16 @@ and every project check passed on the same databases. The sign-off's lock
 check had no locked copies to compare in that clone and was not applicable
 there; `signoff lock` in the working checkout passed. The RTL is frozen at
 commit 51452a2 (the later revision adds its patch in `eco/`) and the
-outline fixed at 635.58 x 316.98 um. `signoff/pending` is empty. Release
-1.0 has not been made: the bank has passed its release run, the top and
-the revision have not (see Open).
+outline fixed at 635.58 x 316.98 um. `signoff/pending` is empty.
+
+**Release 1.0** is made from clean-1's build: `signoff run --release` gave
+SIGNOFF PASS at acq_bank (29 checks), acq_top (30) and acq_top-eco (31),
+each run whole, with the lock check and the record check against
+`runs/signoff.csv` included (run release-1). The release is the design of
+commit 02f6c59, which clean-1 built; the release runs ran in a clone of
+commit 38e1674, whose design, constraints, flow and sign-off configuration
+are the same. What is signed off, and the weak points that stand beside it,
+are in `doc/release-1.0.rst` and under Open below.
 
 | target | limit | base (acq_bank, acq_top) | later revision (acq_top-eco) |
 |---|---|---|---|
@@ -100,16 +107,29 @@ broken input (`make own-checks-broken`, `make gate-broken`,
 - `doc/interface.rst`: ports, registers and what is seen at them
 - `doc/integration.rst`: notes for the chip team
 - `doc/design_review.rst`: the faults found in the plan and what covers each
+- `doc/release-1.0.rst`: the release note of release 1.0: what is signed off and what stands beside it
 - `runs/`: the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off runs
 
 ## Open
 
-- Release 1.0 has not been made. On clean-1's build, `signoff run
-  --release` passed on acq_bank (29 checks, lock and record included). The
-  release run of acq_top was stopped before its DRC because it could not
-  end in the session, and that of acq_top-eco was not started; both are
-  still to run, one after the other (`runs/release-1.rst`).
+Nothing is open against the specification's targets, and
+`signoff/pending` is empty. These stand beside release 1.0, each with its
+figure and cause (`doc/release-1.0.rst`):
+
+- Memory figures are estimates: the kit's memories have a typical view
+  only, so the power (426.8 mW, 427.4 mW in the later revision), the static
+  drop (1.05% worst rail at the top) and the slack of every memory path at
+  SS and FF rest on that view, derated by 10%.
+- Thin margins: the later revision's setup slack is +4.3 ps on rpt_ready
+  into the report registers (the 441 ps budget leaves the block 237 ps);
+  hold is +4.0 ps at FF inside a bank, alone and in flat timing; the later
+  revision's clock slew is 54.7 ps of 60 ps at TT, on the report registers'
+  leaves.
+- Mutants that survive the bench: 2 of 30 and 4 of 20 at the top, 4 of 20
+  in the bank, within the specification's bars; the sign-off names them.
 - The sample latency check runs as one of the project's own checks, on the
   RTL and on the routed netlists, and not inside the sign-off's bench or
   gate-level runs, whose design check refuses a bench that reaches inside
   the design.
+- Scan is checked by shift simulation through every chain; no test pattern
+  generation was run, so there is no stuck-at coverage figure.
