@@ -303,3 +303,9 @@ time (record release-1): SIGNOFF PASS at acq_bank (29 checks), acq_top (30)
 and acq_top-eco (31), with the lock and record checks included. A first
 top run, stopped before its DRC at the end of a session, was made again
 whole. Release 1.0 is made (doc/release-1.0.rst).
+
+survivors-1 ran the ten mutants that survive the bench again on the
+sign-off's own mutant model (record survivors-1). Each acts inside the
+design and none changes the ports under stimulus that the specification
+allows, so the bench is unchanged; two are caught by the sample latency
+check.
