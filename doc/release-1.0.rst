@@ -85,10 +85,11 @@ the release:
   registers' leaves by the east pins.
 * Mutants: the bench catches 28 of 30 and 16 of 20 at the top and 30 of 30
   and 16 of 20 in the bank, above the specification's 26 and 14. None of
-  the ten survivors changes the ports under any stimulus that the
-  specification allows, which traced runs of each confirm, and two of them
-  are caught by the sample latency check; there is no formal proof of the
-  rest (record survivors-1).
+  the ten survivors changed the ports in traced runs of every bench run
+  and of runs aimed at each fault, and reasoning finds no stimulus allowed
+  by the specification under which one would. Two of them are caught by
+  the sample latency check. There is no formal proof of the rest (record
+  survivors-1).
 * The sample latency (6 cycles at most) is measured by the project's own
   check on the RTL and on the routed netlists, not inside the sign-off's
   bench or gate-level runs, whose design check refuses a bench that reaches

@@ -112,8 +112,9 @@ unchanged on all seven models. It was not added to the bench.
 What stands
 -----------
 
-No bench change came of this: none of the ten survivors can be caught by a
-check at the ports, which is all that the sign-off's bench may read, and
+No bench change came of this: by the reasoning above, none of the ten
+survivors can be caught by a check at the ports, which is all that the
+sign-off's bench may read, and
 the design and the draw stay as they are. Two of them (91, 108) are caught
 by the project's sample latency check. The others rest on the reasoning
 above and the runs behind it, with no formal proof. The probe runs showed

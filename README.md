@@ -126,11 +126,11 @@ figure and cause (`doc/release-1.0.rst`):
   revision's clock slew is 54.7 ps of 60 ps at TT, on the report registers'
   leaves.
 - Mutants that survive the bench: 2 of 30 and 4 of 20 at the top, 4 of 20
-  in the bank, within the specification's bars. None of the ten changes
-  the ports under any stimulus the specification allows, so no bench check
-  can catch them; two are caught by the sample latency check. The
-  arguments rest on reasoning and traced runs, not on a proof
-  (`runs/survivors-1.rst`).
+  in the bank, within the specification's bars. None of the ten changed
+  the ports in traced runs, and reasoning finds no stimulus allowed by the
+  specification under which one would, so no bench check at the ports can
+  catch them; two are caught by the sample latency check. The arguments
+  rest on reasoning and those runs, not on a proof (`runs/survivors-1.rst`).
 - The sample latency check runs as one of the project's own checks, on the
   RTL and on the routed netlists, and not inside the sign-off's bench or
   gate-level runs, whose design check refuses a bench that reaches inside
