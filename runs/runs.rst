@@ -306,6 +306,6 @@ whole. Release 1.0 is made (doc/release-1.0.rst).
 
 survivors-1 ran the ten mutants that survive the bench again on the
 sign-off's own mutant model (record survivors-1). Each acts inside the
-design and none changes the ports under stimulus that the specification
-allows, so the bench is unchanged; two are caught by the sample latency
+design, none changed the ports in traced runs, and reasoning finds no
+allowed stimulus under which one would, so the bench is unchanged; two are caught by the sample latency
 check.
