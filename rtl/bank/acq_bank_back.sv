@@ -197,21 +197,23 @@ module acq_bank_back
   );
 
   acq_sram_256x128 u_coh_i_mem (
-    .clk        (clk),
-    .enable     (coherent_enable),
-    .write      (coherent_write),
-    .addr       (coherent_address),
-    .write_data (coherent_write_i),
-    .read_data  (coherent_read_i)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (coherent_enable),
+    .write       (coherent_write),
+    .addr        (coherent_address),
+    .write_data  (coherent_write_i),
+    .read_data   (coherent_read_i)
   );
 
   acq_sram_256x128 u_coh_q_mem (
-    .clk        (clk),
-    .enable     (coherent_enable),
-    .write      (coherent_write),
-    .addr       (coherent_address),
-    .write_data (coherent_write_q),
-    .read_data  (coherent_read_q)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (coherent_enable),
+    .write       (coherent_write),
+    .addr        (coherent_address),
+    .write_data  (coherent_write_q),
+    .read_data   (coherent_read_q)
   );
 
   // noncoherent sums
@@ -244,21 +246,23 @@ module acq_bank_back
   );
 
   acq_sram_256x128 u_nc_a_mem (
-    .clk        (clk),
-    .enable     (noncoherent_enable),
-    .write      (noncoherent_write),
-    .addr       (noncoherent_address),
-    .write_data (noncoherent_write_a),
-    .read_data  (noncoherent_read_a)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (noncoherent_enable),
+    .write       (noncoherent_write),
+    .addr        (noncoherent_address),
+    .write_data  (noncoherent_write_a),
+    .read_data   (noncoherent_read_a)
   );
 
   acq_sram_256x128 u_nc_b_mem (
-    .clk        (clk),
-    .enable     (noncoherent_enable),
-    .write      (noncoherent_write),
-    .addr       (noncoherent_address),
-    .write_data (noncoherent_write_b),
-    .read_data  (noncoherent_read_b)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (noncoherent_enable),
+    .write       (noncoherent_write),
+    .addr        (noncoherent_address),
+    .write_data  (noncoherent_write_b),
+    .read_data   (noncoherent_read_b)
   );
 
   // peak, flags and record

@@ -329,12 +329,13 @@ module acq_bank_front
   );
 
   acq_sram_64x256 u_context_mem (
-    .clk        (clk),
-    .enable     (context_enable),
-    .write      (context_write),
-    .addr       (context_address),
-    .write_data (context_write_data),
-    .read_data  (context_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (context_enable),
+    .write       (context_write),
+    .addr        (context_address),
+    .write_data  (context_write_data),
+    .read_data   (context_read_data)
   );
 
   // code memory
@@ -363,12 +364,13 @@ module acq_bank_front
   );
 
   acq_sram_256x128 u_code_mem (
-    .clk        (clk),
-    .enable     (code_enable),
-    .write      (code_write),
-    .addr       (code_address),
-    .write_data (staging[127:0]),
-    .read_data  (code_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (code_enable),
+    .write       (code_write),
+    .addr        (code_address),
+    .write_data  (staging[127:0]),
+    .read_data   (code_read_data)
   );
 
 endmodule

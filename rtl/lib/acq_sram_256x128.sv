@@ -1,6 +1,7 @@
-// 256 x 128 single-port SRAM
+// 256 x 128 single-port SRAM with its clock gated by the chip enable
 module acq_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -8,8 +9,20 @@ module acq_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic memory_clk;
+
+  // The macro draws its clock power on every edge, so it sees only the edges
+  // of its own accesses. The gate has no reset term, because the chip enable
+  // is low throughout a reset and the macro holds no state that reset clears.
+  acq_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),
