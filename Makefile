@@ -123,18 +123,22 @@ clean:
 # Every landing, in lanes side by side. The function lane runs lock,
 # design, bench, coverage and mutants on cores of its own. The layout lane
 # runs the flow at full size through routing at both levels. Once the bank
-# is routed, its gate on the flow's own results, the equivalence of its
-# synthesized and final netlists and its early sign-off go beside the top's
-# layout, which is followed by the same for the top and the project's reset
-# and scan checks, while the top's early sign-off runs on the placed top.
-# The layout keeps the flow's default thread count, so that CI repeats the
-# recorded runs exactly. scripts/ci_steps runs each step, keeps going, and
-# fails at the end if any step failed.
+# is routed, its clock gating, its gate on the flow's own results, the
+# equivalence of its synthesized and final netlists and its early sign-off
+# go beside the top's layout, which is followed by the same for the top and
+# the project's reset and scan checks, while the top's early sign-off runs
+# on the placed top. The layout keeps the flow's default thread count, so
+# that CI repeats the recorded runs exactly. scripts/ci_steps runs each
+# step, keeps going, and fails at the end if any step failed. CI stops
+# before it starts when one of the installed tools is missing.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 6
 CI_CPUS ?= 0-6
-.PHONY: ci
-ci:
+.PHONY: ci check-tools
+check-tools:
+	tools/check_tools.sh
+
+ci: check-tools
 	mkdir -p $(CI_OUT)
 	taskset -c $(CI_CPUS) scripts/ci_steps \
 	  "bank function" "signoff run signoff/acq_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/bank-function" \
@@ -143,6 +147,7 @@ ci:
 	layout_status=0; \
 	scripts/ci_steps "bank layout" "$(MAKE) pnr-bank" || layout_status=$$?; \
 	scripts/ci_steps \
+	  "bank gating" "taskset -c 7-10 $(MAKE) gating-bank gating-broken" \
 	  "bank gate" "$(MAKE) gate-bank gate-broken gate-checks-broken GATE_CPUS=7-10" \
 	  "bank equivalence" "$(MAKE) equiv-bank equiv-bank-final equiv-final-broken EQUIV_CPUS=7-10" \
 	  "bank early" "taskset -c 7-10 signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \
@@ -153,6 +158,7 @@ ci:
 	  > $(CI_OUT)/top-early.log 2>&1 & early_lane=$$!; \
 	scripts/ci_steps \
 	  "top routing" "$(MAKE) pnr-top-routed" \
+	  "top gating" "taskset -c 11-14 $(MAKE) gating-top" \
 	  "top gate" "$(MAKE) gate-top GATE_CPUS=11-14" \
 	  "top equivalence" "$(MAKE) equiv-top equiv-top-final EQUIV_CPUS=11-14" \
 	  "reset and scan checks" "$(MAKE) check-reset-x check-scan" || layout_status=$$?; \

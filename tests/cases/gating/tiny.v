@@ -1,0 +1,43 @@
+// Tiny level with one clock gate, for the gating measure
+module tiny(core_clk, hclk, enable, data, result, state);
+  input core_clk;
+  input hclk;
+  input enable;
+  input [7:0] data;
+  output [7:0] result;
+  output [1:0] state;
+  wire gated_clk;
+  wire gated_clk_buffered;
+  wire core_clk_inverted;
+  wire core_clk_restored;
+  wire [7:0] count_qn;
+  wire [7:0] shadow_qn;
+  wire [1:0] state_qn;
+  wire [127:0] word;
+
+  ICGx2_ASAP7_75t_L \u_unit.u_gate.u_icg  (.GCLK(gated_clk), .CLK(core_clk), .ENA(enable), .SE(1'b0));
+  BUFx2_ASAP7_75t_L clock_buffer (.A(gated_clk), .Y(gated_clk_buffered));
+  INVx1_ASAP7_75t_L clock_inverter_a (.A(core_clk), .Y(core_clk_inverted));
+  INVx1_ASAP7_75t_L clock_inverter_b (.A(core_clk_inverted), .Y(core_clk_restored));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[0]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[0]), .QN(count_qn[0]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[1]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[1]), .QN(count_qn[1]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[2]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[2]), .QN(count_qn[2]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[3]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[3]), .QN(count_qn[3]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[4]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[4]), .QN(count_qn[4]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[5]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[5]), .QN(count_qn[5]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[6]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[6]), .QN(count_qn[6]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.count[7]$_DFFE_PP_  (.CLK(gated_clk_buffered), .D(data[7]), .QN(count_qn[7]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[0]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[0]), .QN(shadow_qn[0]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[1]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[1]), .QN(shadow_qn[1]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[2]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[2]), .QN(shadow_qn[2]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[3]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[3]), .QN(shadow_qn[3]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[4]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[4]), .QN(shadow_qn[4]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[5]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[5]), .QN(shadow_qn[5]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[6]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[6]), .QN(shadow_qn[6]));
+  DFFHQNx1_ASAP7_75t_L \u_unit.shadow[7]$_DFF_P_  (.CLK(core_clk_restored), .D(count_qn[7]), .QN(shadow_qn[7]));
+  DFFHQNx1_ASAP7_75t_L \u_bus.state[0]$_DFF_P_  (.CLK(hclk), .D(data[0]), .QN(state_qn[0]));
+  DFFHQNx1_ASAP7_75t_L \u_bus.state[1]$_DFF_P_  (.CLK(hclk), .D(data[1]), .QN(state_qn[1]));
+  fakeram_256x128 \u_unit.u_mem.u_macro  (.clk(core_clk), .rd_out(word), .we_in(enable), .ce_in(enable), .addr_in(data), .wd_in(word));
+  assign result = shadow_qn;
+  assign state = state_qn;
+endmodule

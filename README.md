@@ -84,10 +84,14 @@ written under `build/`.
 | `make equiv-bank`, `make equiv-top` | proves each synthesized netlist equal to the RTL |
 | `make equiv-bank-final`, `make equiv-top-final` | proves each routed netlist equal to the RTL, with scan held off |
 | `make own-checks` | the project's own checks: four-state reset simulation, scan shift through all 12 chains, flat timing across the hierarchy |
+| `make gating-bank`, `make gating-top` | the clock gating of each synthesized netlist: registers behind a clock gate and free ones by unit and clock, the memories' clocks, and every free register group of 8 bits or more held to its reason in `designs/LEVEL.free.tsv` (report in `synth/gating.txt`) |
+| `make gating-eco` | the same for the later revision, with the top's reasons and its own (`designs/acq_top-eco.free.tsv`) |
+| `make gating-broken` | the gating measure on small hand-written netlists (`tests/cases/gating`): it must reject a free byte without a reason together with a stale reason, a clock through logic, behavioural code and a missing record, and pass a level whose free groups all have reasons |
+| `make check-tools` | checks that the four installed tools are on the path and start; `make ci` runs it first |
 | `make check-latency`, `make check-latency-gates` | the sample latency from the pins to each bank's segment buffer, on the RTL in the simulator and in Verilator, then on the routed netlists of the bank and the top |
 | `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
 | `make early` | the sign-off command's early checks on the placed designs |
-| `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
+| `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the clock gating and the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
 | `make signoff` | rebuilds both levels and the later revision and runs the sign-off command on each, whole: the bank first (beside the top's layout with `make -j2`), then the top (beside the revision's ECO), then the revision; then the project's checks on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both revisions and both levels in `build/handoff/`, from the layouts and the last sign-off results (`doc/integration.rst`) |
 | `make eco-top`, `make synth-top-eco`, `make pnr-eco` | the later revision: its RTL patch applied to a copy, its synthesis, and its layout ECO on the routed base top (with the cell count, the pin check and the scan shift) |
@@ -97,9 +101,11 @@ The sign-off command is the project's sign-off and is not part of this
 repository. The checks that it does not make are the project's own: the
 scan shift, the four-state reset simulation, flat timing, the clock measures
 (`scripts/clock_report.tcl`), the floorplan check, the gate on the flow's
-results and the sample latency. Each has a target that shows it failing on a
+results, the sample latency and the clock gating measure
+(`scripts/gating_report.py`). Each has a target that shows it failing on a
 broken input (`make own-checks-broken`, `make gate-broken`,
-`make gate-checks-broken`, `make equiv-final-broken`, `make latency-broken`).
+`make gate-checks-broken`, `make equiv-final-broken`, `make latency-broken`,
+`make gating-broken`).
 
 ## Documents
 
