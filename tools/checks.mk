@@ -16,7 +16,7 @@ check_env = OWN_CHECKS=$(OWN_CHECKS) \
 .PHONY: own-checks check-reset-x check-scan check-flat own-checks-broken
 
 # what make signoff runs after the sign-off of both levels
-PROJECT_CHECKS = own-checks gate-bank gate-top check-latency check-latency-gates
+PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken check-latency check-latency-gates
 
 check-reset-x:
 	$(check_env) scripts/reset_x.sh
@@ -128,6 +128,57 @@ gate-checks-broken: final-bank
 	  echo "FAIL the gate on the bank under broken constraints ended with status $$result"; \
 	  exit 1; \
 	fi
+
+# Clock gating of each level's synthesized netlist. Every free register
+# group of 8 bits or more must match a row of the level's reason files, and
+# every row must match a free group.
+GATING_CASES := tests/cases/gating
+GATING_BROKEN := broken untraced unparsed missing
+
+# $(call gating,SYNTH_DIR,LEVEL,REASON_FILES)
+gating = $(STAMP) $(1)/gating.stamp $(1)/synth.v $(1)/registers.tsv $(3) scripts/gating_report.py -- \
+  python3 scripts/gating_report.py --level $(2) --netlist $(1)/synth.v --record $(1)/registers.tsv \
+    $(addprefix --reasons ,$(3)) --out $(1)/gating.txt --flops $(1)/gating_flops.tsv
+
+.PHONY: gating-bank gating-top gating-eco gating-broken
+
+gating-bank: synth-bank
+	$(call gating,$(BANK_SYNTH),acq_bank,designs/acq_bank.free.tsv)
+
+gating-top: synth-top
+	$(call gating,$(TOP_SYNTH),acq_top,designs/acq_top.free.tsv)
+
+gating-eco: synth-top-eco
+	$(call gating,$(ECO)/synth,acq_top-eco,designs/acq_top.free.tsv designs/acq_top-eco.free.tsv)
+
+ECO_CHECKS += gating-eco
+
+# Each broken case must fail (exit 1) with exactly the faults of its .faults
+# file, and the tiny level with all its reasons must pass.
+gating-broken:
+	@mkdir -p $(OWN_CHECKS)/gating; status=0; \
+	for case in $(GATING_BROKEN); do \
+	  report=$(OWN_CHECKS)/gating/$$case.txt; result=0; \
+	  python3 scripts/gating_report.py --level $$case $$(cat $(GATING_CASES)/$$case.args) --out $$report \
+	    > /dev/null 2>&1 || result=$$?; \
+	  { grep '^FAULT' $$report || true; } | sed 's/^/    /'; \
+	  if [ $$result -eq 1 ] && { grep '^FAULT' $$report || true; } | diff -q $(GATING_CASES)/$$case.faults - > /dev/null; then \
+	    echo "PASS the gating measure rejects $$case"; \
+	  else \
+	    echo "FAIL the gating measure on $$case ended with status $$result and other faults than $$case.faults"; \
+	    status=1; \
+	  fi; \
+	done; \
+	result=0; \
+	python3 scripts/gating_report.py --level tiny $$(cat $(GATING_CASES)/tiny.args) \
+	  --out $(OWN_CHECKS)/gating/tiny.txt > /dev/null 2>&1 || result=$$?; \
+	if [ $$result -eq 0 ] && grep -q '^GATING PASS tiny$$' $(OWN_CHECKS)/gating/tiny.txt; then \
+	  echo "PASS the gating measure accepts tiny"; \
+	else \
+	  echo "FAIL the gating measure on tiny ended with status $$result"; \
+	  status=1; \
+	fi; \
+	exit $$status
 
 # Sample latency from the pins to each bank's segment buffer: the bench's
 # latency monitor (tb/sample_latency.py) in poppy and Verilator on the RTL,
