@@ -48,8 +48,9 @@ proc tree_nets {root} {
 }
 
 # Clock pins of the registers whose data a macro reads or writes, through
-# buffers and inverters on the way in
-proc macro_interface_clock_pins {macro} {
+# buffers and inverters on the way in. Side "in" gives only the registers
+# that launch into the macro, "out" only those that capture its outputs.
+proc macro_interface_clock_pins {macro {side both}} {
   set pins {}
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
@@ -57,11 +58,17 @@ proc macro_interface_clock_pins {macro} {
       continue
     }
     if {[$iterm isOutputSignal]} {
+      if {$side eq "in"} {
+        continue
+      }
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [is_register [$load getInst]]} {
           dict set pins [[$load getInst] getName]/CLK 1
         }
       }
+      continue
+    }
+    if {$side eq "out"} {
       continue
     }
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -87,24 +94,37 @@ proc macro_interface_clock_pins {macro} {
   return [dict keys $pins]
 }
 
-# Takes the clock pins of the memories off their nets: {instance net} pairs
+# The pin that feeds a macro's clock: the clock input of the gate that
+# drives the macro's clock pin, or the pin itself where no gate does
+proc macro_clock_feed {macro pin_name} {
+  set pin [$macro findITerm $pin_name]
+  set driver [driver_iterm [$pin getNet]]
+  if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $pin
+}
+
+# Takes the memories' clock feeds off their nets: {instance net} pairs.
+# Where a gate drives a memory's clock, its clock input is taken off and
+# the gate stays between the tree and the macro.
 proc detach_macro_clocks {masters pin_name} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $masters} {
       continue
     }
-    set iterm [$inst findITerm $pin_name]
-    lappend detached [$inst getName] [[$iterm getNet] getName]
-    $iterm disconnect
+    set feed [macro_clock_feed $inst $pin_name]
+    lappend detached [$inst getName] [[$feed getNet] getName]
+    $feed disconnect
   }
   return $detached
 }
 
 # Hangs one macro clock pin on the tree, a given time ahead of its interface
-# registers. The pin gets a buffer of its own near it, fed from the ungated
-# tree net and of the size whose arrival brings the pin closest to that
-# time. Each try is timed in the slow corner, and the next pair is picked
+# registers. The pin's feed (its clock gate, or the pin itself) gets a
+# buffer of its own near the pin, fed from the ungated tree net and of the
+# size whose arrival brings the pin closest to that time. Each try is timed in the slow corner, and the next pair is picked
 # with the delays measured so far.
 proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
   set block [ord::get_db_block]
@@ -144,7 +164,8 @@ proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
   set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm Y] connect $branch
-  $macro_pin connect $branch
+  set feed [macro_clock_feed $macro $pin_name]
+  $feed connect $branch
   # The buffer switches every cycle, so it stands in the full rows past the
   # macro's corner rather than in a pin channel, whose short rows are fed
   # from one side only and would take its current as a drop
@@ -152,8 +173,16 @@ proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
   set box [$macro getBBox]
   set above [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
   set y [expr {$above ? [$box yMax] + [dbu 2.5] : [$box yMin] - [dbu 2.5]}]
-  $buffer setLocation $pin_x [expr {($y / $site_height) * $site_height}]
+  set row_y [expr {($y / $site_height) * $site_height}]
+  $buffer setLocation $pin_x $row_y
   $buffer setPlacementStatus PLACED
+
+  # the macro's clock gate, if any, right beside its buffer
+  if {$feed ne $macro_pin} {
+    set gate [$feed getInst]
+    $gate setLocation [expr {$pin_x + [dbu 1.5]}] $row_y
+    $gate setPlacementStatus PLACED
+  }
 
   set delays {}
   set guess 20.0
