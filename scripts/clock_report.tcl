@@ -207,6 +207,43 @@ foreach clock [all_clocks] {
   }
 }
 
+# Memory clock lead: how far each memory's clock pin runs ahead of the
+# registers that launch into it (hold into the macro) and of those that
+# capture its read data, at each corner with the derates of the constraints.
+# Launch registers are taken at their early arrival and the pin at its late
+# one, so the worst figure is the one that hold into the macro sees.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $memory_masters} {
+    continue
+  }
+  set macro_pin "[$inst getName]/$memory_clock_pin"
+  foreach corner $corners {
+    set pin_window [rise_window core_clk $macro_pin $corner]
+    if {![llength $pin_window]} {
+      lappend failures "$macro_pin unclocked at $corner"
+      note "FAIL: no clock arrival at $macro_pin at the $corner corner"
+      continue
+    }
+    set pin_late [lindex $pin_window 1]
+    foreach side {in out} {
+      set leads {}
+      foreach pin [macro_interface_clock_pins $inst $side] {
+        set window [rise_window core_clk $pin $corner]
+        if {[llength $window]} {
+          lappend leads [expr {[lindex $window 0] - $pin_late}]
+        }
+      }
+      if {![llength $leads]} {
+        lappend failures "$macro_pin has no $side registers"
+        note "FAIL: no clocked $side registers found for $macro_pin"
+        continue
+      }
+      note [format "memory lead %s %s %s: %d registers, worst %.1f ps, mean %.1f ps" $macro_pin $side $corner \
+        [llength $leads] [tcl::mathfunc::min {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+    }
+  }
+}
+
 lassign [slvt_share] slvt total
 set share [expr {100.0 * $slvt / max(1, $total)}]
 note [format "SLVT: %d of %d cells, %.1f%%" $slvt $total $share]
