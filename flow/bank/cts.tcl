@@ -10,7 +10,7 @@ set root [[$block findBTerm $clock_port] getNet]
 
 # The tree builder would give the memories a branch of their own, balanced
 # with the registers. Their clock gates are taken off and hung ahead of the
-# registers, each with the gate as the last cell before its macro.
+# registers, each gate beside its macro as the last cell before the pin.
 set memory_nets [detach_macro_clocks $memory_masters $memory_clock_pin]
 
 set_wire_rc -clock -layer $clock_estimate_layer
@@ -33,14 +33,9 @@ puts "clock: [llength $trunk] trunk nets on clock_trunk"
 estimate_parasitics -placement
 set memory_buffers {}
 foreach {name net} $memory_nets {
-  set macro [$block findInst $name]
-  set buffer [hang_macro_clock $macro $memory_clock_pin $root $memory_clock_lead \
-    $memory_clock_buffers $memory_clock_radius $memory_clock_tolerance]
+  set buffer [hang_macro_clock [$block findInst $name] $memory_clock_pin $root $memory_clock_lead \
+    $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance]
   lappend memory_buffers [$buffer getName]
-  set gate [[macro_clock_feed $macro $memory_clock_pin] getInst]
-  if {$gate ne $macro} {
-    lappend memory_buffers [$gate getName]
-  }
 }
 set_dont_touch [get_cells $memory_buffers]
 detailed_placement

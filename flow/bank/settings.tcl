@@ -72,6 +72,11 @@ set memory_clock_tolerance 3.0
 set memory_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set memory_clock_radius 40.0
 
+# A memory's clock gate takes the place of its buffer: with a buffer ahead
+# of the gate, the first placement reached its pin up to 16 ps after the
+# interface registers, instead of 30 ps ahead.
+set memory_gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
 # The shift mode is timed beside the functional one from the tree on,
 # because only it times the paths from scan_in, which need hold buffers
 set timed_modes {shift constraints/acq_bank_shift.sdc}

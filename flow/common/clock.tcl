@@ -122,11 +122,12 @@ proc detach_macro_clocks {masters pin_name} {
 }
 
 # Hangs one macro clock pin on the tree, a given time ahead of its interface
-# registers. The pin's feed (its clock gate, or the pin itself) gets a
-# buffer of its own near the pin, fed from the ungated tree net and of the
-# size whose arrival brings the pin closest to that time. Each try is timed in the slow corner, and the next pair is picked
+# registers. Where a gate drives the pin, the gate itself is placed by the
+# pin and fed from an ungated tree net, in the size whose arrival brings the
+# pin closest to that time; an ungated pin gets a buffer of its own the same
+# way. Each try is timed in the slow corner, and the next pair is picked
 # with the delays measured so far.
-proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
+proc hang_macro_clock {macro pin_name root lead masters gate_masters radius tolerance} {
   set block [ord::get_db_block]
   set corner slow
   set macro_pin [$macro findITerm $pin_name]
@@ -159,30 +160,30 @@ proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
     error "clock: no ungated tree net within $radius um of [$macro getName]/$pin_name"
   }
 
-  set name [string map {. _ / _ \[ _ \] _} [$macro getName]]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm Y] connect $branch
   set feed [macro_clock_feed $macro $pin_name]
-  $feed connect $branch
-  # The buffer switches every cycle, so it stands in the full rows past the
+  if {$feed ne $macro_pin} {
+    set buffer [$feed getInst]
+    set name [$buffer getName]
+    set input_name [[$feed getMTerm] getName]
+    set masters $gate_masters
+  } else {
+    set name [string map {. _ / _ \[ _ \] _} [$macro getName]]_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    $macro_pin connect $branch
+    set input_name A
+  }
+  # The cell switches every cycle, so it stands in the full rows past the
   # macro's corner rather than in a pin channel, whose short rows are fed
   # from one side only and would take its current as a drop
   set site_height [dbu 0.27]
   set box [$macro getBBox]
   set above [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
   set y [expr {$above ? [$box yMax] + [dbu 2.5] : [$box yMin] - [dbu 2.5]}]
-  set row_y [expr {($y / $site_height) * $site_height}]
-  $buffer setLocation $pin_x $row_y
+  $buffer setLocation $pin_x [expr {($y / $site_height) * $site_height}]
   $buffer setPlacementStatus PLACED
-
-  # the macro's clock gate, if any, right beside its buffer
-  if {$feed ne $macro_pin} {
-    set gate [$feed getInst]
-    $gate setLocation [expr {$pin_x + [dbu 1.5]}] $row_y
-    $gate setPlacementStatus PLACED
-  }
 
   set delays {}
   set guess 20.0
@@ -210,7 +211,7 @@ proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
     }
     lassign $choice net arrival master
     lappend tried [list [$net getName] $master]
-    attach_buffer $buffer $net $master
+    attach_buffer $buffer $net $master $input_name
     set reached [clock_pin_arrival [iterm_pin_name $macro_pin] $corner]
     dict set delays $master [expr {$reached - $arrival}]
     set guess [expr {$reached - $arrival}]
@@ -222,18 +223,18 @@ proc hang_macro_clock {macro pin_name root lead masters radius tolerance} {
     }
   }
   lassign $best net master reached
-  attach_buffer $buffer $net $master
+  attach_buffer $buffer $net $master $input_name
   puts [format "clock: %s/%s on %s through %s (%s), %.1f ps against %.1f ps for its %d interface registers (%.1f ahead)" \
     [$macro getName] $pin_name [$net getName] $name $master $reached [expr {$target + $lead}] [llength $registers] \
     [expr {$target + $lead - $reached}]]
   return $buffer
 }
 
-proc attach_buffer {buffer net master_name} {
+proc attach_buffer {buffer net master_name input_name} {
   if {[[$buffer getMaster] getName] ne $master_name} {
     $buffer swapMaster [[ord::get_db] findMaster $master_name]
   }
-  set input [$buffer findITerm A]
+  set input [$buffer findITerm $input_name]
   if {[$input getNet] ne $net} {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
