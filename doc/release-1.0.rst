@@ -71,8 +71,18 @@ doc/integration.rst the notes for the chip.
 What is not covered, and the weak points
 ----------------------------------------
 
-Nothing is open against the specification's targets. These stand beside
-the release:
+Release 1.0 misses one target of the specification that the sign-off does
+not judge: clock gating throughout. The top has no clock gate at all. Its
+synthesis keeps 12,114 registers on the free core and fabric clocks, 10,602
+of them in the control unit (merge 5,402, scheduler 5,200), mostly tables
+that load a few times in a 24-cycle slot or less. The bank gates most of
+its groups, but the record queue and a few other groups still hold through
+multiplexers on the free clock, and every memory's clock pin sees every
+edge. On the workload the sign-off gives 49.1 mW a bank and 426.8 mW at
+the top, and the six memories of a bank take 24.6 mW whatever their use
+(run power-1). Release 1.1 takes this up.
+
+These also stand beside the release:
 
 * The kit's memories have a typical view only. The power, the static drop
   of both levels and the slack of every path into or out of a memory at SS

@@ -86,7 +86,7 @@ The revision's checks (``make eco-checks``):
    PASS eco count
    PASS pins: 9 sample pins on the north edge west of x = 317.79 um, 271 others where the base has them
    PASS scan acq_top trace: 12228 scan flops on 10 chains, 0 spares with a tied scan input, 0 others off the chains
-   [eqcheck] Verdict: EQUIVALENT (exit 0)                           (routed netlist against the patched RTL)
+   (equivalence: the routed netlist was proved equal to the patched RTL, exit status 0)
    PASS flat func slow setup: worst slack 5.1 ps at u_report_pins.rpt_valid$_DFF_P_/D
    PASS flat func fast hold: worst slack 4.0 ps at g_bank[0].u_bank/u_front.u_code_mem.u_macro/wd_in[116]
    PASS flat func slow engine spread: 74.4 ps within 120 ps over 90326 clock pins

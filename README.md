@@ -118,9 +118,14 @@ broken input (`make own-checks-broken`, `make gate-broken`,
 
 ## Open
 
-Nothing is open against the specification's targets, and
-`signoff/pending` is empty. These stand beside release 1.0, each with its
-figure and cause (`doc/release-1.0.rst`):
+Release 1.0 misses one target of the specification that the sign-off
+does not judge: clock gating throughout. Its top has no clock gate, and
+its synthesis keeps 12,114 registers on the free core and fabric clocks
+(10,602 in the control unit); in the bank the record queue and a few other
+groups run free, and every memory's clock pin sees every edge, so the six
+memories of a bank take 24.6 mW of its 49.1 mW on the workload whatever
+their use (run power-1). Release 1.1 is the work on this. These also stand
+beside release 1.0, each with its figure and cause (`doc/release-1.0.rst`):
 
 - Memory figures are estimates: the kit's memories have a typical view
   only, so the power (426.8 mW, 427.4 mW in the later revision), the static
