@@ -24,7 +24,7 @@ from pathlib import Path
 MACRO = re.compile(r"^(fakeram|acq_bank)")
 GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
-TREE_NAME = re.compile(r"^(clkbuf_|clkload|clkinv_)|_clock$")
+TREE_NAME = re.compile(r"^(clkbuf_|clkload|clkinv_|clock_)|_clock$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
