@@ -238,8 +238,19 @@ foreach inst [[ord::get_db_block] getInsts] {
         note "FAIL: no clocked $side registers found for $macro_pin"
         continue
       }
+      set worst [tcl::mathfunc::min {*}$leads]
       note [format "memory lead %s %s %s: %d registers, worst %.1f ps, mean %.1f ps" $macro_pin $side $corner \
-        [llength $leads] [tcl::mathfunc::min {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+        [llength $leads] $worst [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+      if {$side eq "in" && $corner eq "fast" && [info exists memory_lead_floors]} {
+        if {![dict exists $memory_lead_floors [$inst getName]]} {
+          lappend failures "$macro_pin has no lead floor"
+          note "FAIL: no lead floor set for $macro_pin"
+        } elseif {round($worst * 10) / 10.0 < [dict get $memory_lead_floors [$inst getName]]} {
+          lappend failures "$macro_pin lead at fast"
+          note [format "FAIL: %s leads its launching registers by %.1f ps at fast, under release 1.0's %.1f ps" \
+            $macro_pin $worst [dict get $memory_lead_floors [$inst getName]]]
+        }
+      }
     }
   }
 }

@@ -37,6 +37,13 @@ foreach {name net} $memory_nets {
     $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance]
   lappend memory_buffers [$buffer getName]
 }
+
+# A second pass, since the pins hung later load the same tree nets as the
+# first ones
+foreach {name net} $memory_nets {
+  hang_macro_clock [$block findInst $name] $memory_clock_pin $root $memory_clock_lead \
+    $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance
+}
 set_dont_touch [get_cells $memory_buffers]
 detailed_placement
 

@@ -67,15 +67,30 @@ set trunk_levels 3
 # ahead of their interface registers. Each gets a buffer of its own, of
 # one of these sizes, which also serve to trim the lead.
 set memory_clock_pin clk
-set memory_clock_lead 30.0
+set memory_clock_lead 40.0
 set memory_clock_tolerance 3.0
 set memory_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set memory_clock_radius 40.0
 
 # A memory's clock gate takes the place of its buffer: with a buffer ahead
 # of the gate, the first placement reached its pin up to 16 ps after the
-# interface registers, instead of 30 ps ahead.
+# interface registers, instead of 30 ps ahead. The gates hang from nets
+# nearer the root than the buffers did, and their longer feeds routed about
+# 9 ps later than the tree's estimate, so the lead is set 10 ps above
+# release 1.0's 30 ps.
 set memory_gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
+# Worst lead of each memory's pin over the registers that launch into it,
+# at FF with the derates, in release 1.0's routed bank (power-1's rebuild).
+# The clock report holds the pins to at least these.
+set memory_lead_floors {
+  u_back.u_coh_i_mem.u_macro 2.6
+  u_back.u_coh_q_mem.u_macro 3.1
+  u_back.u_nc_a_mem.u_macro 5.5
+  u_back.u_nc_b_mem.u_macro 10.2
+  u_front.u_code_mem.u_macro 1.2
+  u_front.u_context_mem.u_macro 0.4
+}
 
 # The shift mode is timed beside the functional one from the tree on,
 # because only it times the paths from scan_in, which need hold buffers
