@@ -189,6 +189,17 @@ proc hang_macro_clock {macro pin_name root lead masters gate_masters radius tole
   set guess 20.0
   set tried {}
   set best ""
+
+  # On a second pass the feed is on a tree net already, and that choice
+  # stands unless a try comes closer
+  set current [[$buffer findITerm $input_name] getNet]
+  if {$current ne "NULL"} {
+    set best [list $current [[$buffer getMaster] getName] [clock_pin_arrival [iterm_pin_name $macro_pin] $corner]]
+    lappend tried [list [$current getName] [[$buffer getMaster] getName]]
+    if {abs([lindex $best 2] - $target) <= $tolerance} {
+      set candidates {}
+    }
+  }
   for {set try 0} {$try < 10} {incr try} {
     set choice ""
     set error 1e9
