@@ -99,7 +99,7 @@
 +endmodule
 --- a/rtl/top/acq_top.sv
 +++ b/rtl/top/acq_top.sv
-@@ -72,6 +72,22 @@
+@@ -77,6 +77,22 @@
  
    assign queue_rst_n = core_rst_n & hresetn;
  
@@ -122,10 +122,10 @@
    // sample intake
    logic [BANKS-1:0]                 bank_smp_valid;
    logic [BANKS-1:0][SAMPLE_W-1:0]   bank_smp_i;
-@@ -86,9 +102,9 @@
-   acq_sample_intake u_sample_intake (
+@@ -92,9 +108,9 @@
      .clk             (core_clk),
      .rst_n           (core_reset_n),
+     .test_enable     (test_enable),
 -    .smp_valid       (smp_valid),
 -    .smp_i           (smp_i),
 -    .smp_q           (smp_q),
@@ -135,7 +135,7 @@
      .bank_valid      (bank_smp_valid),
      .bank_i          (bank_smp_i),
      .bank_q          (bank_smp_q),
-@@ -267,13 +283,29 @@
+@@ -277,7 +293,11 @@
      .report_data     (report_data)
    );
  
@@ -148,6 +148,7 @@
    acq_report_out u_report_out (
      .clk          (core_clk),
      .rst_n        (core_reset_n),
+@@ -285,6 +305,18 @@
      .report_valid (report_valid),
      .report_ready (report_ready),
      .report_data  (report_data),

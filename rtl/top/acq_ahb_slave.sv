@@ -6,6 +6,7 @@
 module acq_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        test_enable,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -48,6 +49,9 @@ module acq_ahb_slave (
   logic       refused;
   logic       write_phase;
   logic       read_post;
+  logic       reply_taken;
+  logic       offset_clk;
+  logic       data_clk;
   logic       unused;
 
   // address phase checks
@@ -82,11 +86,7 @@ module acq_ahb_slave (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       phase <= IDLE;
-      offset <= '0;
-      hrdata <= '0;
     end else begin
-      hrdata <= '0;
-
       case (phase)
         READ_POST: begin
           if (!core_running) begin
@@ -100,7 +100,6 @@ module acq_ahb_slave (
             phase <= ERROR_FIRST;
           end else if (reply_valid) begin
             phase <= READ_DONE;
-            hrdata <= reply_data;
           end
         end
         ERROR_FIRST: begin
@@ -121,10 +120,44 @@ module acq_ahb_slave (
         end else begin
           phase <= READ_POST;
         end
-        if (take) begin
-          offset <= haddr[11:2];
-        end
       end
+    end
+  end
+
+  // address of the transfer taken
+  acq_clock_gate u_offset_gate (
+    .clk         (hclk),
+    .enable      ((hreadyout & take) | ~hresetn),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    if (!hresetn) begin
+      offset <= '0;
+    end else begin
+      offset <= haddr[11:2];
+    end
+  end
+
+  // Read data. hrdata is 0 in every phase but READ_DONE, so the gate opens
+  // only to take the reply and to clear it again.
+  assign reply_taken = (phase == READ_WAIT) & core_running & reply_valid;
+
+  acq_clock_gate u_data_gate (
+    .clk         (hclk),
+    .enable      (reply_taken | (phase == READ_DONE) | ~hresetn),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else if (reply_taken) begin
+      hrdata <= reply_data;
+    end else begin
+      hrdata <= '0;
     end
   end
 

@@ -11,6 +11,7 @@ module acq_async_fifo #(
   parameter int READ_SETTLE = 2
 ) (
   input  logic             async_rst_n,
+  input  logic             test_enable,
 
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -69,6 +70,7 @@ module acq_async_fifo #(
   logic push;
   logic stored;
   logic load;
+  logic data_clk;
 
   // write half reset
   acq_reset_sync u_write_reset_sync (
@@ -115,9 +117,19 @@ module acq_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      storage[write_pointer[INDEX_BITS-1:0]] <= write_data;
+  // storage, one clock gate an entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    acq_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      ((push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(entry)) | ~write_local_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= write_data;
     end
   end
 
@@ -184,12 +196,23 @@ module acq_async_fifo #(
   always_ff @(posedge read_clk) begin
     if (!read_local_rst_n) begin
       read_valid <= 1'b0;
-      read_data <= '0;
     end else begin
       read_valid <= load | (read_valid & !read_ready & read_active);
-      if (load) begin
-        read_data <= storage[read_pointer[INDEX_BITS-1:0]];
-      end
+    end
+  end
+
+  acq_clock_gate u_data_gate (
+    .clk         (read_clk),
+    .enable      (load | ~read_local_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!read_local_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= storage[read_pointer[INDEX_BITS-1:0]];
     end
   end
 

@@ -4,6 +4,7 @@ module acq_control
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // command queue
   input  logic        cmd_valid,
@@ -70,6 +71,7 @@ module acq_control
   acq_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_write       (cmd_write),
@@ -113,6 +115,7 @@ module acq_control
   acq_merge u_merge (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .rec_slot      (rec_slot),

@@ -7,6 +7,7 @@ module acq_loader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // request from the command sequencer
   input  logic        start,
@@ -98,12 +99,19 @@ module acq_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      target_code <= code_load;
-      target_bank <= bank;
-      target_address <= address;
-    end
+  logic target_clk;
+
+  acq_clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (start | ~sequence_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    target_code <= code_load;
+    target_bank <= bank;
+    target_address <= address;
   end
 
   // Port registers, loaded only for the target bank. The slice fields load
@@ -127,29 +135,32 @@ module acq_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!sequence_rst_n) begin
-      ld_code <= '0;
-      ld_commit <= '0;
-      ld_addr <= '0;
-      ld_index <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (payload_load[b]) begin
-          ld_code[b] <= target_code;
-          ld_commit[b] <= beat_last;
-          ld_addr[b] <= beat_address;
-          ld_index[b] <= beat;
-        end
+  for (genvar b = 0; b < BANKS; b++) begin : g_port
+    logic port_clk;
+
+    acq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (payload_load[b] | ~sequence_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      if (!sequence_rst_n) begin
+        ld_code[b] <= 1'b0;
+        ld_commit[b] <= 1'b0;
+        ld_addr[b] <= '0;
+        ld_index[b] <= '0;
+      end else begin
+        ld_code[b] <= target_code;
+        ld_commit[b] <= beat_last;
+        ld_addr[b] <= beat_address;
+        ld_index[b] <= beat;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (payload_load[b]) begin
-        ld_data[b] <= beat_data;
-      end
+    always_ff @(posedge port_clk) begin
+      ld_data[b] <= beat_data;
     end
   end
 

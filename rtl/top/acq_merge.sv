@@ -12,6 +12,7 @@ module acq_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // bank record ports
   input  logic [BANKS-1:0]              rec_valid,
@@ -92,9 +93,9 @@ module acq_merge
     end
   end
 
-  // Every bank's record outputs are registered here each cycle, so the far
-  // bank pins see a single flop and the bank select works on local copies.
-  // The served bank's record is selected straight into the entry read.
+  // Every bank's record outputs are registered here, so the far bank pins
+  // see a single flop and the bank select works on local copies. The served
+  // bank's record is selected straight into the entry read.
   logic [BANKS-1:0]              port_taken;
   logic [2:0]                    port_bank;
   logic [BANKS-1:0][4:0]         port_search;
@@ -115,13 +116,30 @@ module acq_merge
 
   always_ff @(posedge clk) begin
     port_bank <= serve_bank;
-    port_search <= rec_search;
-    port_tag <= rec_tag;
-    port_slot <= rec_slot;
-    port_flags <= rec_flags;
-    port_peak <= rec_peak;
-    port_noise <= rec_noise;
-    port_phase <= rec_phase;
+  end
+
+  // A bank's copy is read only in the cycle after the bank is served, so it
+  // loads only when rec_ready is 1 and the intake sees the same values as
+  // with a copy that loads in every cycle.
+  for (genvar b = 0; b < BANKS; b++) begin : g_port
+    logic port_clk;
+
+    acq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rec_ready[b] | ~intake_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_search[b] <= rec_search[b];
+      port_tag[b] <= rec_tag[b];
+      port_slot[b] <= rec_slot[b];
+      port_flags[b] <= rec_flags[b];
+      port_peak[b] <= rec_peak[b];
+      port_noise[b] <= rec_noise[b];
+      port_phase[b] <= rec_phase[b];
+    end
   end
 
   logic               intake_valid;
@@ -290,67 +308,138 @@ module acq_merge
     if (!pick_valid && !report_valid) begin
       pick_search <= lowest_finished;
     end
-    if (pick_valid && !report_valid) begin
-      report_search <= pick_search;
-      report_data[R_EPOCH +: 32] <= entry_epoch[pick_search];
-      report_data[R_NOISE +: 32] <= entry_noise[pick_search];
-      report_data[R_PEAK +: 32] <= entry_peak[pick_search];
-      report_data[R_PHASE +: PHASE_W] <= entry_phase[pick_search];
-      report_data[R_BANK +: 3] <= entry_bank[pick_search];
-      report_data[R_SLOT +: 5] <= entry_slot[pick_search];
-      report_data[R_SEARCH +: 5] <= pick_search;
-      report_data[R_FLAGS +: 6] <= {generation[pick_search], entry_repeat[pick_search],
-                                    entry_flags[pick_search], entry_overrun[pick_search]};
-    end
+  end
+
+  logic report_clk;
+
+  acq_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      ((pick_valid && !report_valid) | ~intake_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    report_search <= pick_search;
+    report_data[R_EPOCH +: 32] <= entry_epoch[pick_search];
+    report_data[R_NOISE +: 32] <= entry_noise[pick_search];
+    report_data[R_PEAK +: 32] <= entry_peak[pick_search];
+    report_data[R_PHASE +: PHASE_W] <= entry_phase[pick_search];
+    report_data[R_BANK +: 3] <= entry_bank[pick_search];
+    report_data[R_SLOT +: 5] <= entry_slot[pick_search];
+    report_data[R_SEARCH +: 5] <= pick_search;
+    report_data[R_FLAGS +: 6] <= {generation[pick_search], entry_repeat[pick_search],
+                                  entry_flags[pick_search], entry_overrun[pick_search]};
   end
 
   // Entry counts: a load or clear from the scheduler comes before a record.
   // The count moves in the cycle of the compare, the best record a cycle later.
-  always_ff @(posedge clk) begin
+  // The finished, repeat and overrun flags share one gate, which opens for
+  // any record, report or request.
+  logic report_taken;
+  logic flag_clk;
+
+  assign report_taken = report_valid && report_ready;
+
+  acq_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (merge_valid | report_taken | (|merge_load) | (|overrun_set) | ~entry_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
     if (!entry_rst_n) begin
-      entry_count <= '0;
       entry_finished <= '0;
-      entry_has_best <= '0;
     end else begin
       for (int n = 0; n < SEARCHES; n++) begin
-        if (merge_load[n]) begin
-          entry_count[n] <= member_count[n];
-          entry_has_best[n] <= 1'b0;
-        end else if (merge_clear[n] && !entry_finished[n]) begin
-          entry_count[n] <= 8'd0;
-          entry_has_best[n] <= 1'b0;
-        end else if (accept && merge_search == 5'(n)) begin
-          entry_count[n] <= remaining;
-          entry_has_best[n] <= 1'b1;
-        end
         if (accept && merge_search == 5'(n) && remaining == 8'd0) begin
           entry_finished[n] <= 1'b1;
-        end else if (report_valid && report_ready && report_search == 5'(n)) begin
+        end else if (report_taken && report_search == 5'(n)) begin
           entry_finished[n] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clk) begin
     for (int n = 0; n < SEARCHES; n++) begin
-      if (update_valid && update_better && update_search == 5'(n)) begin
-        entry_peak[n] <= update_peak;
-        entry_noise[n] <= update_noise;
-        entry_phase[n] <= update_phase;
-        entry_bank[n] <= update_bank;
-        entry_slot[n] <= update_slot;
-        entry_flags[n] <= update_flags;
-      end
       if (merge_load[n]) begin
         entry_repeat[n] <= repeat_search[n];
         entry_overrun[n] <= 1'b0;
       end else if (overrun_set[n]) begin
         entry_overrun[n] <= 1'b1;
       end
-      if (epoch_capture[n]) begin
-        entry_epoch[n] <= epoch_value;
+    end
+  end
+
+  // Entries, three clock gates each. The count gate takes the accept apart:
+  // each entry tests the requests of its own search instead of selecting
+  // them by the record's search, and the due count is tested before the
+  // forwarding choice, which keeps the enable early in the cycle.
+  logic record_due;
+
+  assign record_due = merge_valid && merge_current && (forward ? update_count != 8'd0 : read_count != 8'd0);
+
+  for (genvar n = 0; n < SEARCHES; n++) begin : g_entry
+    logic count_load;
+    logic record_load;
+    logic count_clk;
+    logic record_clk;
+    logic epoch_clk;
+
+    assign count_load = merge_load[n] || (merge_clear[n] && !entry_finished[n])
+                        || (record_due && merge_search == 5'(n) && !request_hit[n]);
+    assign record_load = update_valid && update_better && update_search == 5'(n);
+
+    acq_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_load | ~entry_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!entry_rst_n) begin
+        entry_count[n] <= 8'd0;
+        entry_has_best[n] <= 1'b0;
+      end else if (merge_load[n]) begin
+        entry_count[n] <= member_count[n];
+        entry_has_best[n] <= 1'b0;
+      end else if (merge_clear[n] && !entry_finished[n]) begin
+        entry_count[n] <= 8'd0;
+        entry_has_best[n] <= 1'b0;
+      end else begin
+        entry_count[n] <= remaining;
+        entry_has_best[n] <= 1'b1;
       end
+    end
+
+    acq_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load | ~entry_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      entry_peak[n] <= update_peak;
+      entry_noise[n] <= update_noise;
+      entry_phase[n] <= update_phase;
+      entry_bank[n] <= update_bank;
+      entry_slot[n] <= update_slot;
+      entry_flags[n] <= update_flags;
+    end
+
+    acq_clock_gate u_epoch_gate (
+      .clk         (clk),
+      .enable      (epoch_capture[n] | ~entry_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (epoch_clk)
+    );
+
+    always_ff @(posedge epoch_clk) begin
+      entry_epoch[n] <= epoch_value;
     end
   end
 

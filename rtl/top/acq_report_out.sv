@@ -5,6 +5,7 @@
 module acq_report_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         report_valid,
   output logic         report_ready,
@@ -59,9 +60,18 @@ module acq_report_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_index] <= report_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    acq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && write_index == INDEX_BITS'(entry)) | ~queue_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= report_data;
     end
   end
 
@@ -74,6 +84,8 @@ module acq_report_out (
     rpt_valid <= (hold_valid & !rpt_ready) | load_valid;
   end
 
+  // The port registers stay on the free clock, because the later revision
+  // hangs its report stage at the east pins on their clock leaf.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpt_data <= '0;

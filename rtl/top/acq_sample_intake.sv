@@ -8,6 +8,7 @@ module acq_sample_intake
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_enable,
 
   input  logic                               smp_valid,
   input  logic [SAMPLE_W-1:0]                smp_i,
@@ -39,6 +40,10 @@ module acq_sample_intake
   logic [31:0]              segment_epoch;
   logic                     segment_end;
   logic                     frame_start;
+  logic                     sample_clk;
+  logic                     wait_clk;
+  logic                     segment_clk;
+  logic                     frame_clk;
 
   // Local reset copies, one for the segment and frame logic and one per bank
   // beside the distribution registers. The port registers and the bank sample
@@ -69,13 +74,21 @@ module acq_sample_intake
   assign segment_end = port_valid & position_last;
   assign frame_start = segment_end & frame_open;
 
-  // sample position in the segment
-  always_ff @(posedge clk) begin
+  // sample position and count
+  acq_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (port_valid | ~segment_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (!segment_rst_n) begin
       position <= '0;
       position_first <= 1'b1;
       position_last <= 1'b0;
-    end else if (port_valid) begin
+      sample_count <= '0;
+    end else begin
       if (position_last) begin
         position <= '0;
       end else begin
@@ -83,18 +96,26 @@ module acq_sample_intake
       end
       position_first <= position_last;
       position_last <= !position_last & (position == POSITION_BITS'(SEGMENT - 2));
+      sample_count <= sample_count + 1'b1;
     end
   end
 
   // cycles until a segment may start the next frame
-  always_ff @(posedge clk) begin
+  acq_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (frame_start | !frame_open | ~segment_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
     if (!segment_rst_n) begin
       frame_wait <= '0;
       frame_open <= 1'b1;
     end else if (frame_start) begin
       frame_wait <= WAIT_BITS'(FRAME_CYCLES - 1);
       frame_open <= 1'b0;
-    end else if (!frame_open) begin
+    end else begin
       frame_wait <= frame_wait - 1'b1;
       frame_open <= frame_wait == WAIT_BITS'(1);
     end
@@ -102,23 +123,41 @@ module acq_sample_intake
 
   // The epoch is taken from the count at the segment's first sample, which
   // keeps the count's incrementer off the epoch registers.
+  acq_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      ((port_valid & position_first) | ~segment_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    if (!segment_rst_n) begin
+      segment_epoch <= '0;
+    end else begin
+      segment_epoch <= sample_count;
+    end
+  end
+
+  acq_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start | ~segment_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!segment_rst_n) begin
+      frame_epoch <= '0;
+    end else begin
+      frame_epoch <= segment_epoch;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!segment_rst_n) begin
-      sample_count <= '0;
-      segment_epoch <= '0;
-      frame_epoch <= '0;
       frame_latch <= 1'b0;
       segment_dropped <= 1'b0;
     end else begin
-      if (port_valid) begin
-        sample_count <= sample_count + 1'b1;
-      end
-      if (port_valid & position_first) begin
-        segment_epoch <= sample_count;
-      end
-      if (frame_start) begin
-        frame_epoch <= segment_epoch;
-      end
       frame_latch <= frame_start;
       segment_dropped <= segment_end & !frame_open;
     end

@@ -8,6 +8,7 @@ module acq_scheduler
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // command queue
   input  logic        cmd_valid,
@@ -107,28 +108,56 @@ module acq_scheduler
       search_advance <= '0;
       search_apply <= '1;
       drop_event <= 1'b0;
-      frame_count <= '1;
       previous_frame_left <= 5'd0;
       engine_idle <= 1'b1;
-      epoch_value <= '0;
     end else begin
       latch_seen <= frame_latch;
       search_frame <= {4{frame_latch}};
       search_advance <= {4{!engine_idle_next && (frame_latch || idle_due)}};
       search_apply <= {4{frame_latch || engine_idle_next}};
       drop_event <= segment_dropped;
-      if (latch_seen) begin
-        frame_count <= 10'd2;
-        epoch_value <= frame_epoch;
-      end else if (frame_count != '1) begin
-        frame_count <= frame_count + 10'd1;
-      end
       if (latch_seen && frame_count < 10'(FRAME_END_COUNT)) begin
         previous_frame_left <= 5'(FRAME_END_COUNT - 1 - int'(frame_count));
       end else if (previous_frame_left != 5'd0) begin
         previous_frame_left <= previous_frame_left - 5'd1;
       end
       engine_idle <= engine_idle_next;
+    end
+  end
+
+  // frame count, which rests at all ones long after a frame
+  logic count_clk;
+  logic epoch_clk;
+
+  acq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (latch_seen | (frame_count != '1) | ~frame_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!frame_rst_n) begin
+      frame_count <= '1;
+    end else if (latch_seen) begin
+      frame_count <= 10'd2;
+    end else begin
+      frame_count <= frame_count + 10'd1;
+    end
+  end
+
+  acq_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (latch_seen | ~frame_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    if (!frame_rst_n) begin
+      epoch_value <= '0;
+    end else begin
+      epoch_value <= frame_epoch;
     end
   end
 
@@ -285,12 +314,19 @@ module acq_scheduler
   assign apply_read = phase == COMMAND_APPLY && !command_write;
   assign table_update = phase == COMMAND_CHECK && load_accepted;
 
+  // A set-up write tests the addressed search's own state rather than the
+  // selected one, so that it is early enough for the search's clock gate.
+  always_comb begin
+    for (int n = 0; n < SEARCHES; n++) begin
+      setup_write[n] = apply_write && is_search && search_index == 5'(n) && !search_busy[n];
+    end
+  end
+
   always_comb begin
     next_phase = phase;
     error_event = 1'b0;
     loader_start = 1'b0;
     loader_code = 1'b0;
-    setup_write = '0;
     start_command = '0;
     stop_command = '0;
     case (phase)
@@ -312,9 +348,7 @@ module acq_scheduler
             error_event = 1'b1;
           end
         end else if (is_search) begin
-          if (setup_allowed) begin
-            setup_write[search_index] = 1'b1;
-          end else begin
+          if (!setup_allowed) begin
             error_event = 1'b1;
           end
         end else if (is_context_load) begin
@@ -368,13 +402,20 @@ module acq_scheduler
 
   // A start's member count is read as the command is taken. Only a context
   // load writes the counts, and it does so before the next command is taken.
-  always_ff @(posedge clk) begin
-    if (command_take) begin
-      command_write <= cmd_write;
-      command_offset <= cmd_offset;
-      command_data <= cmd_wdata;
-      start_allowed <= member_count[cmd_wdata[4:0]] != 8'd0;
-    end
+  logic take_clk;
+
+  acq_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (command_take | ~command_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    command_write <= cmd_write;
+    command_offset <= cmd_offset;
+    command_data <= cmd_wdata;
+    start_allowed <= member_count[cmd_wdata[4:0]] != 8'd0;
   end
 
   // register reads, in two steps
@@ -383,67 +424,122 @@ module acq_scheduler
   logic [31:0] read_other_word;
   logic        read_table;
   logic        read_staging;
+  logic        read_clk;
+  logic        reply_clk;
 
-  always_ff @(posedge clk) begin
-    if (apply_read) begin
-      read_table <= is_search || is_state;
-      read_staging <= is_context_a || is_context_b || is_code;
-      if (is_state) begin
-        read_table_word <= {27'd0, start_pending[search_index], generation[search_index], search_state[search_index]};
-      end else begin
-        read_table_word <= search_setup[search_index];
-      end
-      if (is_context_a) begin
-        read_staging_word <= context_a[staging_index];
-      end else if (is_context_b) begin
-        read_staging_word <= context_b[staging_index];
-      end else begin
-        read_staging_word <= code_word[code_index];
-      end
-      if (is_id) begin
-        read_other_word <= ID_VALUE;
-      end else if (is_status) begin
-        read_other_word <= {28'd0, engine_idle, frame_running, command_error, overrun_flag};
-      end else if (is_samples) begin
-        read_other_word <= sample_count;
-      end else begin
-        read_other_word <= '0;
-      end
+  acq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (apply_read | ~command_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_table <= is_search || is_state;
+    read_staging <= is_context_a || is_context_b || is_code;
+    if (is_state) begin
+      read_table_word <= {27'd0, start_pending[search_index], generation[search_index], search_state[search_index]};
+    end else begin
+      read_table_word <= search_setup[search_index];
+    end
+    if (is_context_a) begin
+      read_staging_word <= context_a[staging_index];
+    end else if (is_context_b) begin
+      read_staging_word <= context_b[staging_index];
+    end else begin
+      read_staging_word <= code_word[code_index];
+    end
+    if (is_id) begin
+      read_other_word <= ID_VALUE;
+    end else if (is_status) begin
+      read_other_word <= {28'd0, engine_idle, frame_running, command_error, overrun_flag};
+    end else if (is_samples) begin
+      read_other_word <= sample_count;
+    end else begin
+      read_other_word <= '0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  acq_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      ((phase == COMMAND_READ) | ~command_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     if (!command_rst_n) begin
       reply_data <= '0;
-    end else if (phase == COMMAND_READ) begin
-      if (read_table) begin
-        reply_data <= read_table_word;
-      end else if (read_staging) begin
-        reply_data <= read_staging_word;
+    end else if (read_table) begin
+      reply_data <= read_table_word;
+    end else if (read_staging) begin
+      reply_data <= read_staging_word;
+    end else begin
+      reply_data <= read_other_word;
+    end
+  end
+
+  // staging registers, one clock gate a word
+  for (genvar index = 0; index < 8; index++) begin : g_staging
+    logic context_a_clk;
+    logic context_b_clk;
+
+    acq_clock_gate u_context_a_gate (
+      .clk         (clk),
+      .enable      ((apply_write && is_context_a && staging_index == 3'(index)) | ~command_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (context_a_clk)
+    );
+
+    always_ff @(posedge context_a_clk) begin
+      if (!command_rst_n) begin
+        context_a[index] <= '0;
       end else begin
-        reply_data <= read_other_word;
+        context_a[index] <= command_data;
+      end
+    end
+
+    acq_clock_gate u_context_b_gate (
+      .clk         (clk),
+      .enable      ((apply_write && is_context_b && staging_index == 3'(index)) | ~command_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (context_b_clk)
+    );
+
+    always_ff @(posedge context_b_clk) begin
+      if (!command_rst_n) begin
+        context_b[index] <= '0;
+      end else begin
+        context_b[index] <= command_data;
       end
     end
   end
 
-  // staging registers and flags
+  for (genvar index = 0; index < 4; index++) begin : g_code
+    logic code_clk;
+
+    acq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((apply_write && is_code && code_index == 2'(index)) | ~command_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (code_clk)
+    );
+
+    always_ff @(posedge code_clk) begin
+      if (!command_rst_n) begin
+        code_word[index] <= '0;
+      end else begin
+        code_word[index] <= command_data;
+      end
+    end
+  end
+
+  // flags
   always_ff @(posedge clk) begin
     if (!command_rst_n) begin
-      context_a <= '0;
-      context_b <= '0;
-      code_word <= '0;
       overrun_flag <= 1'b0;
       command_error <= 1'b0;
     end else begin
-      if (apply_write && is_context_a) begin
-        context_a[staging_index] <= command_data;
-      end
-      if (apply_write && is_context_b) begin
-        context_b[staging_index] <= command_data;
-      end
-      if (apply_write && is_code) begin
-        code_word[code_index] <= command_data;
-      end
       if (drop_event) begin
         overrun_flag <= 1'b1;
       end else if (apply_write && is_status && command_data[0]) begin
@@ -463,26 +559,36 @@ module acq_scheduler
   logic [BANKS-1:0][4:0] column_search;
   logic [BANKS-1:0]      column_member;
 
-  always_ff @(posedge clk) begin
-    if (command_take) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        column_search[bank] <= '0;
-        column_member[bank] <= 1'b0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (cmd_wdata[4:0] == 5'(slot)) begin
-            column_search[bank] <= context_search[bank][slot];
-            column_member[bank] <= context_member[bank][slot];
-          end
+  always_ff @(posedge take_clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      column_search[bank] <= '0;
+      column_member[bank] <= 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (cmd_wdata[4:0] == 5'(slot)) begin
+          column_search[bank] <= context_search[bank][slot];
+          column_member[bank] <= context_member[bank][slot];
         end
       end
     end
   end
 
+  logic present_clk;
+
+  acq_clock_gate u_present_gate (
+    .clk         (clk),
+    .enable      ((apply_write && is_context_load) | ~command_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (present_clk)
+  );
+
+  always_ff @(posedge present_clk) begin
+    for (int n = 0; n < SEARCHES; n++) begin
+      present_hit[n] <= column_member[load_bank] && column_search[load_bank] == 5'(n);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < SEARCHES; n++) begin
-      if (apply_write && is_context_load) begin
-        present_hit[n] <= column_member[load_bank] && column_search[load_bank] == 5'(n);
-      end
       staged_hit[n] <= staged_member && staged_search == 5'(n);
     end
   end
@@ -500,18 +606,43 @@ module acq_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!table_rst_n) begin
-      context_search <= '0;
-      context_member <= '0;
-      member_count <= '0;
-    end else if (table_write) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (load_slot == 5'(slot)) begin
-          context_search[load_bank][slot] <= staged_search;
-          context_member[load_bank][slot] <= staged_member;
+  // context table, one clock gate an entry
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_context
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic entry_clk;
+
+      acq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((table_write && load_bank == 3'(bank) && load_slot == 5'(slot)) | ~table_rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!table_rst_n) begin
+          context_search[bank][slot] <= '0;
+          context_member[bank][slot] <= 1'b0;
+        end else begin
+          context_search[bank][slot] <= staged_search;
+          context_member[bank][slot] <= staged_member;
         end
       end
+    end
+  end
+
+  logic member_clk;
+
+  acq_clock_gate u_member_gate (
+    .clk         (clk),
+    .enable      (table_write | ~table_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (member_clk)
+  );
+
+  always_ff @(posedge member_clk) begin
+    if (!table_rst_n) begin
+      member_count <= '0;
+    end else begin
       for (int n = 0; n < SEARCHES; n++) begin
         member_count[n] <= member_count[n] + 8'(staged_hit[n]) - 8'(present_hit[n]);
       end
@@ -523,6 +654,7 @@ module acq_scheduler
     acq_search u_search (
       .clk               (clk),
       .rst_n             (search_rst_n[n / 8]),
+      .test_enable       (test_enable),
       .setup_write       (setup_write[n]),
       .setup_data        (command_data),
       .command_start     (start_command[n]),
@@ -576,6 +708,7 @@ module acq_scheduler
   acq_slot_control u_slot_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .frame_latch       (frame_latch),
     .context_search    (context_search),
     .context_member    (context_member),
@@ -604,6 +737,7 @@ module acq_scheduler
   acq_loader u_loader (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .start        (loader_start),
     .code_load    (loader_code),
     .bank         (load_bank),

@@ -2,6 +2,7 @@
 module acq_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // register and command port
   input  logic        setup_write,
@@ -183,25 +184,65 @@ module acq_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // set-up
+  logic setup_clk;
+
+  acq_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_write | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (!rst_n) begin
       setup <= '0;
+    end else begin
+      setup <= setup_data;
+    end
+  end
+
+  // Dwell counts. They move only at a frame event of a running search, at a
+  // report, or at a restart, which needs a pending start or a waiting state,
+  // so the gate opens on those terms, straight from registers.
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = (state == RUNNING && (frame_advance || report_sent))
+                      || (apply_pending && start_pending)
+                      || (frame_start && state == WAITING);
+
+  acq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      coherent_count <= 16'd0;
+      noncoherent_count <= 8'd0;
+    end else begin
+      coherent_count <= next_coherent;
+      noncoherent_count <= next_noncoherent;
+    end
+  end
+
+  // state and requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       state <= IDLE;
       generation <= 2'd0;
       start_pending <= 1'b0;
       stop_pending <= 1'b0;
       waited <= 1'b0;
-      coherent_count <= 16'd0;
-      noncoherent_count <= 8'd0;
       coherent_last <= 1'b1;
       noncoherent_last <= 1'b1;
       merge_load <= 1'b0;
       merge_clear <= 1'b0;
       epoch_capture <= 1'b0;
     end else begin
-      if (setup_write) begin
-        setup <= setup_data;
-      end
       state <= next_state;
       generation <= next_generation;
       start_pending <= next_start_pending;
@@ -209,8 +250,6 @@ module acq_search (
       if (frame_start) begin
         waited <= next_state == WAITING;
       end
-      coherent_count <= next_coherent;
-      noncoherent_count <= next_noncoherent;
       coherent_last <= next_coherent_last;
       noncoherent_last <= next_noncoherent_last;
       merge_load <= restart;

@@ -10,6 +10,7 @@ module acq_slot_control
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic frame_latch,
 
   // context table
@@ -140,58 +141,102 @@ module acq_slot_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      lookup_pair <= read_pair;
-      lower_search <= lower_read_search;
-      upper_search <= upper_read_search;
-      lower_member <= lower_read_member;
-      upper_member <= upper_read_member;
-    end
+  logic lookup_clk;
+
+  acq_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (read_enable | ~lookup_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_pair <= read_pair;
+    lower_search <= lower_read_search;
+    upper_search <= upper_read_search;
+    lower_member <= lower_read_member;
+    upper_member <= upper_read_member;
   end
 
-  // Search state read and port registers. ld_run and ld_acc keep the port
-  // reset, so no context starts a slot after the core reset reaches us.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ld_run <= '0;
-      ld_acc <= '0;
-    end else if (lookup_valid) begin
-      ld_run[{1'b0, lookup_pair}] <= lower_member && search_run[lower_search];
-      ld_acc[{1'b0, lookup_pair}] <= lower_member && search_accumulate[lower_search];
-      ld_run[{1'b1, lookup_pair}] <= upper_member && search_run[upper_search];
-      ld_acc[{1'b1, lookup_pair}] <= upper_member && search_accumulate[upper_search];
+  // Search state read and port registers, one pair of banks a cycle.
+  // ld_run and ld_acc keep the port reset, so no context starts a slot after
+  // the core reset reaches us, and they get clock gates of their own.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    localparam int LOWER = pair;
+    localparam int UPPER = PAIRS + pair;
+
+    logic pair_write;
+    logic run_clk;
+    logic field_clk;
+
+    assign pair_write = lookup_valid && lookup_pair == 2'(pair);
+
+    acq_clock_gate u_run_gate (
+      .clk         (clk),
+      .enable      (pair_write | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+      if (!rst_n) begin
+        ld_run[LOWER] <= 1'b0;
+        ld_acc[LOWER] <= 1'b0;
+        ld_run[UPPER] <= 1'b0;
+        ld_acc[UPPER] <= 1'b0;
+      end else begin
+        ld_run[LOWER] <= lower_member && search_run[lower_search];
+        ld_acc[LOWER] <= lower_member && search_accumulate[lower_search];
+        ld_run[UPPER] <= upper_member && search_run[upper_search];
+        ld_acc[UPPER] <= upper_member && search_accumulate[upper_search];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!lookup_rst_n) begin
-      ld_coh_first <= '0;
-      ld_coh_last <= '0;
-      ld_nc_first <= '0;
-      ld_nc_last <= '0;
-      ld_coh_shift <= '0;
-      nc_shift <= '0;
-      ld_search <= '0;
-      ld_tag <= '0;
-    end else if (lookup_valid) begin
-      ld_coh_first[{1'b0, lookup_pair}] <= coherent_first[lower_search];
-      ld_coh_last[{1'b0, lookup_pair}] <= coherent_last[lower_search];
-      ld_nc_first[{1'b0, lookup_pair}] <= noncoherent_first[lower_search];
-      ld_nc_last[{1'b0, lookup_pair}] <= noncoherent_last[lower_search];
-      ld_coh_shift[{1'b0, lookup_pair}] <= coherent_shift[lower_search];
-      nc_shift[{1'b0, lookup_pair}] <= noncoherent_shift[lower_search];
-      ld_search[{1'b0, lookup_pair}] <= lower_search;
-      ld_tag[{1'b0, lookup_pair}] <= generation[lower_search];
+    acq_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (pair_write | ~lookup_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (field_clk)
+    );
 
-      ld_coh_first[{1'b1, lookup_pair}] <= coherent_first[upper_search];
-      ld_coh_last[{1'b1, lookup_pair}] <= coherent_last[upper_search];
-      ld_nc_first[{1'b1, lookup_pair}] <= noncoherent_first[upper_search];
-      ld_nc_last[{1'b1, lookup_pair}] <= noncoherent_last[upper_search];
-      ld_coh_shift[{1'b1, lookup_pair}] <= coherent_shift[upper_search];
-      nc_shift[{1'b1, lookup_pair}] <= noncoherent_shift[upper_search];
-      ld_search[{1'b1, lookup_pair}] <= upper_search;
-      ld_tag[{1'b1, lookup_pair}] <= generation[upper_search];
+    always_ff @(posedge field_clk) begin
+      if (!lookup_rst_n) begin
+        ld_coh_first[LOWER] <= 1'b0;
+        ld_coh_last[LOWER] <= 1'b0;
+        ld_nc_first[LOWER] <= 1'b0;
+        ld_nc_last[LOWER] <= 1'b0;
+        ld_coh_shift[LOWER] <= '0;
+        nc_shift[LOWER] <= '0;
+        ld_search[LOWER] <= '0;
+        ld_tag[LOWER] <= '0;
+
+        ld_coh_first[UPPER] <= 1'b0;
+        ld_coh_last[UPPER] <= 1'b0;
+        ld_nc_first[UPPER] <= 1'b0;
+        ld_nc_last[UPPER] <= 1'b0;
+        ld_coh_shift[UPPER] <= '0;
+        nc_shift[UPPER] <= '0;
+        ld_search[UPPER] <= '0;
+        ld_tag[UPPER] <= '0;
+      end else begin
+        ld_coh_first[LOWER] <= coherent_first[lower_search];
+        ld_coh_last[LOWER] <= coherent_last[lower_search];
+        ld_nc_first[LOWER] <= noncoherent_first[lower_search];
+        ld_nc_last[LOWER] <= noncoherent_last[lower_search];
+        ld_coh_shift[LOWER] <= coherent_shift[lower_search];
+        nc_shift[LOWER] <= noncoherent_shift[lower_search];
+        ld_search[LOWER] <= lower_search;
+        ld_tag[LOWER] <= generation[lower_search];
+
+        ld_coh_first[UPPER] <= coherent_first[upper_search];
+        ld_coh_last[UPPER] <= coherent_last[upper_search];
+        ld_nc_first[UPPER] <= noncoherent_first[upper_search];
+        ld_nc_last[UPPER] <= noncoherent_last[upper_search];
+        ld_coh_shift[UPPER] <= coherent_shift[upper_search];
+        nc_shift[UPPER] <= noncoherent_shift[upper_search];
+        ld_search[UPPER] <= upper_search;
+        ld_tag[UPPER] <= generation[upper_search];
+      end
     end
   end
 

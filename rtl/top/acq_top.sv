@@ -42,6 +42,11 @@ module acq_top
 
   localparam int COMMAND_WIDTH = 43;
 
+  // Every clock gate of the top is held open in scan shift and in test mode.
+  logic                   test_enable;
+
+  assign test_enable = scan_en | test_mode;
+
   // core reset
   logic                   core_reset_n;
   logic [BANKS-1:0]       bank_rst_n;
@@ -86,6 +91,7 @@ module acq_top
   acq_sample_intake u_sample_intake (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (test_enable),
     .smp_valid       (smp_valid),
     .smp_i           (smp_i),
     .smp_q           (smp_q),
@@ -112,6 +118,7 @@ module acq_top
   acq_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (hresetn),
+    .test_enable   (test_enable),
     .hsel          (hsel),
     .haddr         (haddr[11:0]),
     .htrans        (htrans),
@@ -148,6 +155,7 @@ module acq_top
     .READ_SETTLE  (CORE_SETTLE)
   ) u_command_queue (
     .async_rst_n  (queue_rst_n),
+    .test_enable  (test_enable),
     .write_clk    (hclk),
     .write_rst_n  (hresetn),
     .write_valid  (slave_command_valid),
@@ -176,6 +184,7 @@ module acq_top
     .READ_SETTLE  (HCLK_SETTLE)
   ) u_reply_queue (
     .async_rst_n  (queue_rst_n),
+    .test_enable  (test_enable),
     .write_clk    (core_clk),
     .write_rst_n  (core_reset_n),
     .write_valid  (reply_valid),
@@ -225,6 +234,7 @@ module acq_top
   acq_control u_control (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (test_enable),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_write       (cmd_write),
@@ -271,6 +281,7 @@ module acq_top
   acq_report_out u_report_out (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (test_enable),
     .report_valid (report_valid),
     .report_ready (report_ready),
     .report_data  (report_data),
