@@ -65,9 +65,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after placement"
-
-# code that no input reaches, left out of coverage
-[[coverage.exclude]]
-module = "acq_record_queue"
-text = ["if (push && (spare_valid || !head_free)) begin"]
-reason = "the top takes a record from the bank at least once in every 8 cycles and the bank finishes at most one record in a 24-cycle slot, so no record is pushed while the head waits"

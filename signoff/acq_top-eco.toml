@@ -89,11 +89,6 @@ reason = "the banks' chains take scan_in only while scan_en is 1, in the shift m
 
 # code that no input reaches, left out of coverage
 [[coverage.exclude]]
-module = "acq_record_queue"
-text = ["if (push && (spare_valid || !head_free)) begin"]
-reason = "the merge takes a record from each bank once in every 8 cycles and a bank finishes at most one record in a 24-cycle slot, so no record is pushed while the head waits"
-
-[[coverage.exclude]]
 module = "acq_scheduler"
 text = ["default: begin"]
 reason = "the command phase holds only the five codes that the case lists, so its default arm is never taken"

@@ -123,21 +123,29 @@ module acq_bank_back
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_valid && lane_last) begin
-      slot <= lane_slot;
-      word_base <= 8'(lane_slot * GROUPS);
-      coherent_first <= lane_coh_first;
-      coherent_last <= lane_coh_last;
-      noncoherent_first <= lane_nc_first;
-      noncoherent_last <= lane_nc_last;
-      coherent_shift <= lane_coh_shift;
-      noncoherent_shift <= lane_nc_shift;
-      search <= lane_search;
-      tag <= lane_tag;
-      dwell_position <= lane_dwell_position;
-      system <= lane_system;
-    end
+  // slot control
+  logic control_clk;
+
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      ((lane_valid & lane_last) | ~back_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    slot <= lane_slot;
+    word_base <= 8'(lane_slot * GROUPS);
+    coherent_first <= lane_coh_first;
+    coherent_last <= lane_coh_last;
+    noncoherent_first <= lane_nc_first;
+    noncoherent_last <= lane_nc_last;
+    coherent_shift <= lane_coh_shift;
+    noncoherent_shift <= lane_nc_shift;
+    search <= lane_search;
+    tag <= lane_tag;
+    dwell_position <= lane_dwell_position;
+    system <= lane_system;
   end
 
   // lanes
@@ -290,6 +298,8 @@ module acq_bank_back
 
   acq_saturation_flags u_saturation_flags (
     .clk              (clk),
+    .rst_n            (back_rst_n),
+    .test_enable      (test_enable),
     .clear            (drain_load & coherent_first & noncoherent_first),
     .clear_slot       (slot),
     .coherent_clip    (coherent_clip),
@@ -303,6 +313,7 @@ module acq_bank_back
   acq_record_queue u_record_queue (
     .clk         (clk),
     .rst_n       (back_rst_n),
+    .test_enable (test_enable),
     .push        (record_valid),
     .push_slot   (record_slot),
     .push_search (record_search),

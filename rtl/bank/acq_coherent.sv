@@ -65,6 +65,7 @@ module acq_coherent
   logic [GROUP_W-1:0] round_group;
   logic [GROUP_W-1:0] sum_group;
 
+  logic control_clk;
   logic round_clk;
   logic sum_clk;
   logic write_clk;
@@ -85,14 +86,19 @@ module acq_coherent
   logic [15:0] overflow;
 
   // slot control
-  always_ff @(posedge clk) begin
-    if (start) begin
-      slot_number <= slot;
-      slot_base <= word_base;
-      first_segment <= coherent_first;
-      last_segment <= coherent_last;
-      shift <= coherent_shift;
-    end
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    slot_number <= slot;
+    slot_base <= word_base;
+    first_segment <= coherent_first;
+    last_segment <= coherent_last;
+    shift <= coherent_shift;
   end
 
   // read sequencer: steps 0-3, 8-11 and 16-17 read groups 0-3, 4-7 and 8-9

@@ -75,10 +75,18 @@ module acq_load_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_commit) begin
-      address <= beat_address;
-    end
+  // write address, taken at the commit beat
+  logic address_clk;
+
+  acq_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      ((beat_valid & beat_commit) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address <= beat_address;
   end
 
 endmodule

@@ -64,6 +64,7 @@ module acq_noncoherent
   logic [GROUP_W-1:0] round_group;
   logic [GROUP_W-1:0] sum_group;
 
+  logic control_clk;
   logic operand_clk;
   logic product_clk;
   logic square_clk;
@@ -91,14 +92,19 @@ module acq_noncoherent
   logic [7:0] overflow;
 
   // slot control
-  always_ff @(posedge clk) begin
-    if (start) begin
-      slot_number <= slot;
-      slot_base <= word_base;
-      first_interval <= noncoherent_first;
-      last_interval <= noncoherent_last;
-      shift <= noncoherent_shift;
-    end
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    slot_number <= slot;
+    slot_base <= word_base;
+    first_interval <= noncoherent_first;
+    last_interval <= noncoherent_last;
+    shift <= noncoherent_shift;
   end
 
   // stage tags

@@ -48,6 +48,7 @@ module acq_peak_detector
   logic [GROUP_W-1:0] quad_group;
   logic [GROUP_W-1:0] group_number;
 
+  logic control_clk;
   logic pair_clk;
   logic quad_clk;
   logic group_clk;
@@ -69,14 +70,19 @@ module acq_peak_detector
   logic [PHASE_W-1:0] period;
 
   // slot control
-  always_ff @(posedge clk) begin
-    if (start) begin
-      record_slot <= slot;
-      record_search <= search;
-      record_tag <= tag;
-      position <= dwell_position;
-      code_system <= system;
-    end
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    record_slot <= slot;
+    record_search <= search;
+    record_tag <= tag;
+    position <= dwell_position;
+    code_system <= system;
   end
 
   // stage tags

@@ -1,9 +1,10 @@
-// Two-entry record queue whose head is the rec_* output registers
+// Record register: the rec_* outputs, loaded by each push
 module acq_record_queue
   import acq_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic               push,
   input  logic [4:0]         push_slot,
@@ -25,38 +26,42 @@ module acq_record_queue
   output logic [1:0]         rec_flags
 );
 
-  localparam int RECORD_W = 5 + 5 + 2 + NC_W + PHASE_W + NC_W + 2;
-
-  logic [RECORD_W-1:0] pushed;
-  logic [RECORD_W-1:0] spare;
-  logic spare_valid;
   logic head_free;
+  logic record_clk;
 
-  assign pushed = {push_slot, push_search, push_tag, push_peak, push_phase, push_noise, push_flags};
-
-  // the head empties when taken, and a record moves up from the spare entry
   assign head_free = ~rec_valid | rec_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
-      rec_valid <= ~head_free | spare_valid | push;
-      spare_valid <= head_free ? spare_valid & push : spare_valid | push;
+      rec_valid <= ~head_free | push;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && (spare_valid || push)) begin
-      {rec_slot, rec_search, rec_tag, rec_peak, rec_phase, rec_noise, rec_flags} <= spare_valid ? spare : pushed;
-    end
+  // head
+  acq_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (push | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    rec_slot   <= push_slot;
+    rec_search <= push_search;
+    rec_tag    <= push_tag;
+    rec_peak   <= push_peak;
+    rec_phase  <= push_phase;
+    rec_noise  <= push_noise;
+    rec_flags  <= push_flags;
   end
 
-  always_ff @(posedge clk) begin
-    if (push && (spare_valid || !head_free)) begin
-      spare <= pushed;
-    end
-  end
+  // The top serves every bank at least once in 8 cycles and the bank finishes
+  // at most one record in a 24-cycle slot, so a push never meets a record that
+  // still waits and one entry is enough. The assertion stops any simulation in
+  // which one does.
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> head_free)
+    else $error("acq_record_queue: record pushed while the head waits");
 
 endmodule
