@@ -220,3 +220,38 @@ latency-broken:
 	  fi; \
 	done; \
 	exit $$status
+
+# The record stage's assertion in its own bench (tests/cases/record_queue),
+# in poppy and in Verilator: with the top's service every record is taken and
+# nothing fires, and with rec_ready held low the second push must stop the
+# run with the assertion's message.
+RECORD_CPUS ?= 4-6
+RECORD_OUT := $(OWN_CHECKS)/record_queue
+RECORD_FILES := rtl/acq_pkg.sv rtl/lib/acq_clock_gate.sv models/ICGx2_ASAP7_75t_L.sv \
+  rtl/bank/acq_record_queue.sv tests/cases/record_queue/acq_record_queue_tb.sv
+
+.PHONY: record-queue-broken
+
+record-queue-broken:
+	@rm -rf $(RECORD_OUT); mkdir -p $(RECORD_OUT); status=0; \
+	taskset -c $(RECORD_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	  --Mdir $(RECORD_OUT)/obj --top-module acq_record_queue_tb -o bench $(RECORD_FILES) > $(RECORD_OUT)/build.log 2>&1 || status=1; \
+	for run in poppy:served poppy:held verilator:served verilator:held; do \
+	  simulator=$${run%%:*}; case=$${run#*:}; log=$(RECORD_OUT)/$$simulator.$$case.log; result=0; \
+	  if [ $$simulator = poppy ]; then \
+	    taskset -c $(RECORD_CPUS) $(shell command -v poppy) sim --threads 1 --seed 1 --top acq_record_queue_tb \
+	      +case=$$case $(RECORD_FILES) > $$log 2>&1 || result=$$?; \
+	  else \
+	    $(RECORD_OUT)/obj/bench +case=$$case > $$log 2>&1 || result=$$?; \
+	  fi; \
+	  fired=0; grep -q 'record pushed while the head waits' $$log && fired=1; \
+	  if [ $$case = served ] && [ $$result -eq 0 ] && [ $$fired -eq 0 ] && grep -q '^RECORD PASS served' $$log; then \
+	    echo "PASS $$simulator takes every served record without the assertion"; \
+	  elif [ $$case = held ] && [ $$result -ne 0 ] && [ $$fired -eq 1 ]; then \
+	    echo "PASS $$simulator stops the held run on the assertion"; \
+	  else \
+	    echo "FAIL $$simulator on $$case ended with status $$result (see $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
