@@ -34,15 +34,17 @@ estimate_parasitics -placement
 set memory_buffers {}
 foreach {name net} $memory_nets {
   set buffer [hang_macro_clock [$block findInst $name] $memory_clock_pin $root $memory_clock_lead \
-    $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance]
+    $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance $memory_clock_corner]
   lappend memory_buffers [$buffer getName]
 }
 
-# A second pass, since the pins hung later load the same tree nets as the
-# first ones
-foreach {name net} $memory_nets {
-  hang_macro_clock [$block findInst $name] $memory_clock_pin $root $memory_clock_lead \
-    $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance
+# More passes, since the pins hung later load the same tree nets as the
+# first ones and move the registers' arrival
+for {set pass 1} {$pass < $memory_clock_passes} {incr pass} {
+  foreach {name net} $memory_nets {
+    hang_macro_clock [$block findInst $name] $memory_clock_pin $root $memory_clock_lead \
+      $memory_clock_buffers $memory_gate_masters $memory_clock_radius $memory_clock_tolerance $memory_clock_corner
+  }
 }
 set_dont_touch [get_cells $memory_buffers]
 detailed_placement

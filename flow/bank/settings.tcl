@@ -69,6 +69,8 @@ set trunk_levels 3
 set memory_clock_pin clk
 set memory_clock_lead 40.0
 set memory_clock_tolerance 2.0
+set memory_clock_corner slow
+set memory_clock_passes 3
 set memory_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set memory_clock_radius 40.0
 

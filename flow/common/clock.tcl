@@ -127,9 +127,8 @@ proc detach_macro_clocks {masters pin_name} {
 # pin closest to that time; an ungated pin gets a buffer of its own the same
 # way. Each try is timed in the slow corner, and the next pair is picked
 # with the delays measured so far.
-proc hang_macro_clock {macro pin_name root lead masters gate_masters radius tolerance} {
+proc hang_macro_clock {macro pin_name root lead masters gate_masters radius tolerance {corner slow}} {
   set block [ord::get_db_block]
-  set corner slow
   set macro_pin [$macro findITerm $pin_name]
   lassign [iterm_location $macro_pin] pin_x pin_y
 

@@ -133,8 +133,16 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 hold_trunk
 set_dont_touch [get_cells clock_reserve_leaf]
 
-# trees below the hub, on the reserve leaf and on hclk
-build_clock_trees [list clock_registers clock_reserve $fabric_clock] $hub_master $tree_masters [list clock_reserve_leaf]
+# Trees below the hub, on the reserve leaf, on hclk and behind every clock
+# gate. A gate's own net gets a tree only where it is listed.
+set tree_nets [list clock_registers clock_reserve $fabric_clock]
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "trees: [expr {[llength $tree_nets] - 3}] gated nets"
+build_clock_trees $tree_nets $hub_master $tree_masters [list clock_reserve_leaf]
 propagate_clocks
 estimate_parasitics -placement
 unset_dont_touch [get_cells clock_reserve_leaf]
