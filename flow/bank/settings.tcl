@@ -72,14 +72,16 @@ set memory_clock_tolerance 2.0
 set memory_clock_corner slow
 set memory_clock_passes 3
 set memory_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set memory_clock_radius 40.0
+set memory_clock_radius 60.0
 
 # A memory's clock gate takes the place of its buffer: with a buffer ahead
 # of the gate, the first placement reached its pin up to 16 ps after the
 # interface registers, instead of 30 ps ahead. The gates hang from nets
 # nearer the root than the buffers did, and their longer feeds routed about
 # 9 ps later than the tree's estimate, so the lead is set 10 ps above
-# release 1.0's 30 ps.
+# release 1.0's 30 ps. Within 40 um of the context macro's pin no tree net
+# was early enough for that lead (22.4 ps at best), so the nets are sought
+# within 60 um.
 set memory_gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 
 # Worst lead of each memory's pin over the registers that launch into it,
