@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed by reading only, against the requirements, before any
-design work. Each finding below came with a failing case, and each is fixed in
+design work. Release 1.1's change to the plan (clock gating throughout, and
+power) was read the same way, and its findings are P1 to P5. Each finding below came with a failing case, and each is fixed in
 the plan and in doc/plan.rst and doc/interface.rst as they stand. A second
 reading of the plan added the cases R1 to R6. The last column names the bench
 run (tb/acq_tb.sv, selected by +test=NAME) or the layout run that covers the
@@ -180,3 +181,57 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
      - Each start increments a 2-bit start generation carried with each
        record; the merge discards records of an older generation.
      - restart (stop and new start close to a dwell's end)
+   * - P1
+     - Release 1.1's plan named only the bank's lane groups, drain and
+       accumulator pipelines as gated, so the segment buffer, chip window,
+       peak detector and staging registers could stay free and the gating
+       rule fail in the bank.
+     - medium
+     - Every register group of 8 bits or more with a load condition is
+       gated by it at both levels, or listed with its reason. An enable too
+       late for its gate's check (the chip window's half-chip step, which
+       carries the code NCO's carry) stays on a multiplexer.
+     - the gating measure at both levels (``make gating-bank``,
+       ``make gating-top``)
+   * - P2
+     - With the report staging and queue words gated, no register at the
+       east edge clocks in every cycle, so the later revision's report stage
+       finds no leaf to join on a frozen tree, and rpt_valid's hold term
+       turns rpt_ready into a gate enable checked at the gate's earlier
+       clock pin, where release 1.0 met the 441 ps budget by +4.3 ps.
+     - high
+     - rpt_valid and every register that rpt_ready reaches stay on the free
+       clock, and the report output registers are the free leaf by the east
+       pins that the revision's report registers join.
+     - rpt_ready's slack at 441 ps in the later revision's sign-off; the
+       gating measure's list of free groups
+   * - P3
+     - The plan's counts of the top's gated groups summed to 8,587 of
+       10,602 registers, part of the top is on hclk, and its goals were
+       given as shares of release 1.0's figures.
+     - low
+     - The plan gives the counts by unit and clock, and the goals as plain
+       figures: 30.0 mW a bank and 260.0 mW at the top.
+     - the gating measure lists every group of both levels; the power run
+       of each level (record power-1 for release 1.0)
+   * - P4
+     - Hold into the code memory at FF rests on the macro pin's lead over
+       its launching registers. A tree that keeps the pin's absolute arrival
+       but clocks the staging registers 5 ps earlier fails hold by 1 ps.
+     - medium
+     - Each memory's gate is the last cell before its pin, hung ahead of the
+       interface registers, and the lead is kept as a relative figure at FF
+       with the derates: at least release 1.0's, memory by memory. Read
+       data's setup is checked against the same arrivals.
+     - the clock report's memory lead table, which fails under release
+       1.0's lead; hold into every memory input and setup from every memory
+       output in the bank's sign-off at SS and FF
+   * - P5
+     - The slot counter was called free because it "loads in every cycle",
+       but it holds while a late segment keeps the engine idle.
+     - low
+     - No free group is named by example. Each free group is listed with
+       its true reason in designs/acq_bank.free.tsv and
+       designs/acq_top.free.tsv.
+     - the gating measure's list of free groups with their reasons
+

@@ -329,9 +329,64 @@ registers see the reset too.
 
 There are two modes. In func, scan_en and test_mode are 0. In shift both are 1
 and both clocks run at 10 ns. Every flop except the reset synchronizers' is on
-a scan chain. Clock gates (ICG cells behind a wrapper, with the test enable on
-scan_en or test_mode) gate the lane groups, the drain and the accumulator
-pipelines while their contexts are idle.
+a scan chain. Every clock gate (an ICG cell behind a wrapper) takes the test
+enable, scan_en or test_mode, so that it is open in shift.
+
+Clock gating and power
+----------------------
+
+From release 1.1 on, clock gating is used throughout, at both levels. The
+rule is simple: every register group of 8 bits or more that holds its value
+in some cycles is clocked through a gate whose enable is the group's load
+condition, and the hold multiplexer goes away. A group that stays on the
+free clock is listed with its reason in designs/acq_bank.free.tsv or
+designs/acq_top.free.tsv, and the gating measure (make gating-bank,
+make gating-top) fails on a free group of 8 bits or more that has no row
+there, and on a row that matches no free group. A group here is one RTL
+register, a vector or an array, in each generate instance.
+
+Three cautions shape the gates:
+
+* A gate's enable is checked at the gate's own clock pin, which is earlier
+  than its registers' by the tree below the gate (40 to 60 ps in layout).
+  Enables therefore come from registers or through a few gates, and an
+  enable that arrives late in the cycle stays on a multiplexer, with that
+  as its reason.
+* rpt_valid, and every register that rpt_ready reaches, stays on the free
+  clock. rpt_ready met its register by only +4.3 ps at the later revision's
+  441 ps budget in release 1.0, and a gate's enable would lose that. The
+  report output registers (rpt_valid and rpt_data) are also the free leaf
+  by the east pins that the later revision's report registers join on its
+  frozen tree, and the sample port registers stay free because that revision
+  feeds them from new pin registers. The reserve in the north-west corner
+  keeps its own free leaf for the spare flops.
+* Every gate is open while its reset is asserted, so a gated register takes
+  its reset value, or its input, during a reset and never keeps stale state
+  through one. Registers with no reset value therefore load during a reset
+  where release 1.0 held them; nothing reads them before their next load.
+
+Tables gate by entry: the scheduler's context table, the merge's entries,
+the queues' words and the staging words each have a gate per entry, so
+only the written entry is clocked. The record queue of a bank is one entry:
+the merge serves each bank in one cycle of every 8, from a fixed rotation,
+and a bank finishes at most one record in a 24-cycle slot, so no record is
+ever pushed while the head waits. An assertion in the queue checks this in
+every simulation.
+
+Each memory's clock is gated by its own chip enable, in its wrapper, with the
+gate standing next to the macro as the last cell before its clock pin
+(Clock tree below). The macro draws its clock power on every edge, so this is
+where most of the power goes: in release 1.0 each of the six memories of a
+bank took about 4.1 mW whatever its use, 24.6 mW of the bank's 49.1 mW
+(record power-1), while the enables are high in 18% of the workload's cycles
+(coherent I and Q), 8.3% (noncoherent A and B), 4.3% (context) and 0.6%
+(code).
+
+The power goals are 30.0 mW a bank and 260.0 mW at the top (eight banks
+included), on the testbench's workload at TT. The sign-off adds the
+analysis power of the six memories (16.5 mW a bank, 132 mW in all) whatever
+the design does, so 128 mW is left for the banks' own logic and memories and
+the top's logic together.
 
 Sample latency check
 --------------------
@@ -626,13 +681,25 @@ VSS        1.05%         0.21%         1.26%         closure-1
 Clock tree
 ~~~~~~~~~~
 
-Each bank builds its own tree from its core_clk pin, through the bank's 102
+Each bank builds its own tree from its core_clk pin, through the bank's
 clock gates, with the trunk on M5 at twice the normal width and spacing. The
-registers are held within 25 ps of each other. The six macros come off that
-tree and each gets a buffer of its own, hung where its clock pin arrives
-30 ps (within 4 ps) ahead of its interface registers. The macro inputs thereby
-get most of their hold time, and the bank's skew stays inside 60 ps
-(25 ps, the 30 ps advance and its 4 ps).
+registers are held within 25 ps of each other. The six memories' clock gates
+come off that tree, and each gate is hung from an ungated tree net within
+60 um of its macro's clock pin, sized among four gate strengths, and placed
+beside the pin, so that the pin arrives ahead of its interface registers.
+The macro inputs thereby get most of their hold time.
+
+The lead that matters is the relative one at FF with the derates: how much
+earlier the pin's latest arrival is than the earliest arrival of the
+registers that launch into it. The clock report (make clock-bank) prints
+it for every memory at both corners, and fails where it is below release
+1.0's figure for that memory (0.4 ps for the context memory to 10.2 ps for
+noncoherent B, from the rebuild of record power-1). A gate is slower than the
+buffer it replaces and hangs from a net nearer the root, whose longer feed
+routed about 9 ps later than the tree's estimate, so the hang aims at 40 ps
+ahead at SS, where release 1.0 aimed at 30 ps. The gates are hung in three
+passes, since each one loads the tree nets that the others and the
+registers hang from.
 
 At the top, core_clk enters at the south edge in the central channel and
 climbs the channel to the middle of the spine (about 150 um). There it
@@ -660,8 +727,8 @@ insertion                         640 ps      trunk and H of about 420 um at 0.6
                                               ps/um of repeated wire is about 250 ps,
                                               which leaves about 390 ps for the
                                               bank's tree
-skew within a bank                60 ps       25 ps among registers, macros 30 ps
-                                              early
+skew within a bank                60 ps       25 ps among registers, memory pins
+                                              about 40 ps early at SS
 skew across the engine            120 ps      the spine's registers balanced to the
                                               banks' flops through the hub's chain
 top register to bank register     25 ps       assumed by the bank's port budgets
