@@ -65,6 +65,26 @@ estimates. `runs/runs.rst` has every run.
 
 ![acq_top-eco after the ECO (run eco-3)](runs/eco-3-top.png)
 
+## Releases
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | 02f6c59 (design), landed as d8ca91a | both revisions signed off with `signoff run --release` (run release-1); misses clock gating throughout (run power-1) |
+| 1.1 | not made yet | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top |
+
+A release is rebuilt from its commit in a fresh clone with an empty
+`build/`, with the same commands as the current design:
+
+    git clone REPOSITORY acq && cd acq && git checkout d8ca91a
+    make -j2 signoff
+
+Release 1.0 was rebuilt this way for run power-1: both levels reached GDS
+from d8ca91a and the bank's sign-off power came out at 49.133 mW, the same
+figure as the release build. The sign-off's lock check compares a checkout's
+limits with the current locked ones, which gained the power goals after
+release 1.0, so in a checkout of d8ca91a that one check fails and `make`
+stops after the level where it fails; every other check is as released.
+
 ## Building and testing
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
