@@ -133,16 +133,21 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 hold_trunk
 set_dont_touch [get_cells clock_reserve_leaf]
 
-# Trees below the hub, on the reserve leaf, on hclk and behind every clock
-# gate. A gate's own net gets a tree only where it is listed.
-set tree_nets [list clock_registers clock_reserve $fabric_clock]
+# Trees behind every clock gate first, then below the hub, on the reserve
+# leaf and on hclk. A gate's net gets a tree only where it is listed, and a
+# tree built with the gates' nets in one list is not balanced against them:
+# the first trial clocked some gated registers 200 ps after the rest. Built
+# first, each gate's tree is time behind a sink of the second build, which
+# clocks the gate that much earlier.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-puts "trees: [expr {[llength $tree_nets] - 3}] gated nets"
-build_clock_trees $tree_nets $hub_master $tree_masters [list clock_reserve_leaf]
+puts "trees: [llength $gated_nets] gated nets"
+build_clock_trees $gated_nets $hub_master $tree_masters {}
+build_clock_trees [list clock_registers clock_reserve $fabric_clock] $hub_master $tree_masters [list clock_reserve_leaf]
 propagate_clocks
 estimate_parasitics -placement
 unset_dont_touch [get_cells clock_reserve_leaf]
