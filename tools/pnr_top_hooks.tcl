@@ -11,7 +11,9 @@ proc tune_repairs {} {
 # limit rather than spending skew on timing
 proc build_clock_trees {nets root_master buffers leaf_gates} {
   global tree_max_skew
-  set_cts_config -leaf_gates $leaf_gates
+  if {[llength $leaf_gates]} {
+    set_cts_config -leaf_gates $leaf_gates
+  }
   clock_tree_synthesis -clk_nets $nets -root_buf $root_master -buf_list $buffers -max_skew $tree_max_skew
 }
 
