@@ -91,7 +91,7 @@ while {[gets $stream line] >= 0} {
   incr bank_lengths [lindex $line 1]
 }
 close $stream
-set core_units [chain_units [curve_order [dict get $groups $core_clock]] $scan_pairs]
+set core_units [chain_units [clock_group_order [dict get $groups $core_clock]] $scan_pairs]
 set core_count [llength [dict get $groups $core_clock]]
 set share [expr {max(0, int(ceil(($core_count - $bank_lengths) / 9.0)))}]
 puts "scan: $core_count core_clk flops, $bank_lengths in each bank, $share a bank chain"
@@ -123,7 +123,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend picked {*}$unit
     incr count [llength $unit]
   }
-  set run [orient_run [concat {*}[chain_units [curve_order $picked] $scan_pairs]] $exit_location]
+  set run [orient_run [concat {*}[chain_units [clock_group_order $picked] $scan_pairs]] $exit_location]
   set bank_net [$bank_output getNet]
   connect_chain $bank_net $run "scan_out\[$chain\]"
   report_chain $chain "bank $chain" $run "scan_out\[$chain\]"
@@ -143,7 +143,7 @@ foreach unit $core_units {
 }
 foreach {chain flops} [list 8 $rest 9 [dict get $groups $fabric_clock]] {
   set entry [$block findBTerm "scan_in\[$chain\]"]
-  set run [orient_run [concat {*}[chain_units [curve_order $flops] $scan_pairs]] [bterm_location $entry]]
+  set run [orient_run [concat {*}[chain_units [clock_group_order $flops] $scan_pairs]] [bterm_location $entry]]
   connect_chain [$entry getNet] $run "scan_out\[$chain\]"
   report_chain $chain "scan_in\[$chain\]" $run "scan_out\[$chain\]"
 }
