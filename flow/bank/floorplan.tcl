@@ -54,6 +54,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [snap_up [expr {($needed + $blocked) / $core_height}] 0.054]
 }
 
+# the fixed outline, where the settings give one
+if {[info exists fixed_core_width]} {
+  set utilization [expr {100.0 * ($cell_area + $taps * $tap_area) / ($fixed_core_width * $core_height - $blocked)}]
+  puts [format "core: width fixed at %.3f um, where %.3f um would give %.0f%%; cells fill %.1f%% of the rows" \
+    $fixed_core_width $core_width [expr {100 * $target_utilization}] $utilization]
+  set core_width $fixed_core_width
+}
+
 # keep a band of logic between the noncoherent pair and the code macro
 set logic_gap [expr {$core_width - $width(code) - $accumulator_end}]
 if {$logic_gap < $min_logic_band + 2 * $macro_halo} {

@@ -7,6 +7,11 @@ set design acq_bank
 # stand one above the other on the east edge, with rows between them.
 set target_utilization 0.62
 set core_rows 525
+
+# The outline is fixed at RTL freeze: the width that release 1.0's netlist
+# gave at 62% of the rows. Release 1.1's netlist is 0.5% smaller and would
+# give a bank 0.9 um narrower and a top under its fixed area.
+set fixed_core_width 146.664
 set core_margin 0.54
 set macro_halo 2.0
 set tap_distance 25.0

@@ -157,8 +157,11 @@ global_connect
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 global_placement -timing_driven -routability_driven -density $place_density
 
-# a buffer at every port that switches, as the sign-off asks
+# A buffer at every port that switches, as the sign-off asks. The port nets
+# are held, since a later repair took core_rst_n's buffer out and left the
+# port on a gate.
 buffer_ports -inputs -outputs
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
