@@ -66,9 +66,14 @@ create_blockage -region $reserve -soft
 set central_left [expr {[lindex $column_x 1] + $bank_width}]
 set central_right [lindex $column_x 2]
 set central [expr {($central_left + $central_right) / 2}]
+# The pin placer holds a pin's centre to its region, so the regions stand
+# in from the banks' edges by the bank halo, or a pin at the end overhangs
+# the bank row (smp_valid did, by 10 nm).
 lassign $spine spine_low spine_high
-set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [get_ports smp_*]
-set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports rpt_*]
+set pin_low [expr {$spine_low + $bank_halo}]
+set pin_high [expr {$spine_high - $bank_halo}]
+set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names [get_ports smp_*]
+set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names [get_ports rpt_*]
 set south_pins [get_ports {h* core_* scan_* test_mode}]
 set_io_pin_constraint -region bottom:[expr {$central_left + $bank_halo}]-[expr {$central_right - $bank_halo}] \
   -pin_names $south_pins
