@@ -460,6 +460,20 @@ reason. The later revision's change to the sample intake and the report
 output goes in a patch of its own, so that the frozen RTL still builds the
 base revision.
 
+Release 1.1 freezes the RTL again at commit e6c0000, with clock gating
+throughout as its reason (the design review's findings P1 to P5 and record
+power-1). The outline stays as it was frozen for release 1.0: the bank's
+core keeps its width of 146.664 um although the smaller netlist now fills
+61.3% of the rows, so the top stays 635.58 by 316.98 um. The new RTL is
+not equal to release 1.0's in the equivalence checker's sense, and was not
+proved so: a gate that is open during a reset lets registers with no reset
+value load there, where release 1.0 held them, and the record queue lost an
+entry that no input can fill. Module by module, the changed bank modules
+were proved equal to release 1.0's while reset is released and the test
+enable is low (load port, coherent and noncoherent stages, peak detector,
+saturation flags), and the back end as a whole was not decided. The locked
+testbench of release 1.0, coverage and mutants carry the function.
+
 Bank floorplan
 ~~~~~~~~~~~~~~
 
@@ -709,6 +723,14 @@ registers, held to 40 ps of skew. The banks' flops are their own insertion
 later than their clock pins, so a chain of buffers holds the hub back until
 the spine's registers meet the banks' flops. The chain is common to every
 register path, so it costs no skew.
+
+The top's clock gates each get a tree of their own first, and the hub's tree
+is built after them, so that it sees the time behind each gate and clocks
+the gate that much earlier. Built in one pass, the trees behind the gates
+were not balanced against the rest, and some gated registers came 200 ps
+after the others. The scan chains run gate group by gate group, as the
+bank's do, because flops behind different gates differ by up to 50 ps and
+every change of gate along a chain needs hold padding in shift.
 
 The placement's estimate of that balance is not good enough. In route-2 the
 extracted tree over the spine came out about 20 ps faster than estimated,

@@ -18,6 +18,11 @@ read_scene_parasitics $::env(BASE_SPEF)
 report_port_paths "base layout, revised constraints"
 follow_edits
 
+# The base holds its port nets so that no repair takes a port's buffer out.
+# The edit moves rpt_ready and the report outputs onto new registers, so it
+# lets them go, and holds them again before its own repairs.
+unset_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 # registers of the base by location, for clocks and scan
 set groups [scan_flops_by_clock]
 set core_flops [dict get $groups $core_clock]
@@ -131,6 +136,7 @@ dict for {name run} $runs {
 report_leaves
 
 # place, route and time the edit; then repair on the routed wires
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 puts "eco: [follow_edits]"
 puts "eco: [follow_edits -detailed]"
 report_port_paths "edited, the router's extraction"
