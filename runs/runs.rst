@@ -247,6 +247,62 @@ banks left out, unless a die is named.
      - as clean-1
      - 0
      - as clean-1
+   * - power-1
+     - bank
+     - rebuild of release 1.0 (d8ca91a), sign-off power group only
+     - not timed
+     - not timed
+     - not timed
+     - as clean-1
+     - not checked
+     - power 49.133 mW, as clean-1
+   * - power-1
+     - top
+     - the same rebuild, sign-off power group only
+     - not timed
+     - not timed
+     - not timed
+     - as clean-1
+     - not checked
+     - the top's own power 33.704 mW
+   * - func-1
+     - bank
+     - release 1.1 RTL: lock, design, bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - bench 15 of 15, coverage 100%, mutants passed
+   * - func-1
+     - top
+     - the same: mutants fail (all 24 of 30, at least 85%)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - bench 16 of 16, coverage 100%
+   * - gating-1
+     - bank
+     - release 1.1 RTL to GDS, outline from the netlist; sign-off power,
+       slack, clocks, electrical
+     - +26.8 ps
+     - 0
+     - +3.2 ps (FF)
+     - 0
+     - 0
+     - die 146.83 x 142.83 um (under the frozen area), power 26.348 mW
+   * - gating-1
+     - top
+     - through routing; sign-off power, slack, clocks, electrical
+     - +2.5 ps
+     - 0
+     - +8.3 ps (FF)
+     - 0
+     - 0
+     - die 632.07 x 316.98 um (under the frozen area), 222.09 mW with
+       eight banks; electrical fails on core_rst_n's port buffer
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -309,3 +365,19 @@ sign-off's own mutant model (record survivors-1). Each acts inside the
 design, none changed the ports in traced runs, and reasoning finds no
 allowed stimulus under which one would, so the bench is unchanged; two are caught by the sample latency
 check.
+
+power-1 rebuilt release 1.0 from its landing commit and ran the sign-off's
+power group at both levels, to break its power down by group and unit
+(record power-1). The memories take 24.6 mW of the bank's 49.1 mW whatever
+their use, and the top's free registers and tree 32 mW of its own 33.7 mW.
+
+func-1 ran the function groups on release 1.1's RTL. The bank passes. At
+the top the locked bench of release 1.0 catches 24 of 30 mutants in the
+draw of the new RTL, under the 85% bar; the survivors stand in
+signoff/pending.
+
+gating-1 laid both levels out from release 1.1's RTL (record gating-1). It
+settled how a gated memory's clock is hung, and found the top's gated trees
+unbalanced and its scan chains mixing gates, both mended in the flow. Its
+bank came out 0.9 um narrower than the frozen outline, which gating-2
+fixes.
