@@ -406,3 +406,16 @@ proc block_insertion {lib_file pin_name slew {arc_type max_clock_tree_path}} {
   }
   return [expr {[lindex $values $last] * $scale}]
 }
+
+# Nets between the ports and their buffers, which are held so that no repair
+# takes a buffer out: every port but the clocks and the test controls, whose
+# trees the repairs build
+proc held_port_nets {} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_name $port] ni {scan_en test_mode}} {
+      lappend ports $port
+    }
+  }
+  return [get_nets -of_objects $ports]
+}

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../common/load.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock.tcl
 stage_paths $design
 load_stage $design_dir/1_power.odb slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -159,9 +160,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # A buffer at every port that switches, as the sign-off asks. The port nets
 # are held, since a later repair took core_rst_n's buffer out and left the
-# port on a gate.
+# port on a gate. The test controls stay free for their trees.
 buffer_ports -inputs -outputs
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch [held_port_nets]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
