@@ -135,7 +135,7 @@ power-top: floorplan-top
 	$(call pnr_stage,$(TOP_DIR),1_power,$(TOP_DIR)/1_floorplan.odb flow/top/settings.tcl,$(top_env),flow/top/power.tcl)
 
 place-top: power-top
-	$(call pnr_stage,$(TOP_DIR),2_place,$(TOP_DIR)/1_power.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_SCAN) flow/top/settings.tcl,$(top_env),flow/top/place.tcl)
+	$(call pnr_stage,$(TOP_DIR),2_place,$(TOP_DIR)/1_power.odb $(TOP_SDC) $(SDC_SOURCES) $(BANK_SLOW) $(BANK_SCAN) flow/top/settings.tcl flow/top/clock.tcl,$(top_env),flow/top/place.tcl)
 
 check-top: place-top
 	$(call check_floorplan,$(TOP_DIR),top,$(top_env))
