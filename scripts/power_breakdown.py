@@ -6,7 +6,9 @@ power table (power/instances.tsv of a sign-off run, in watts).
 
 Groups: memories and hardened blocks (macros), clock tree (the tree's
 buffers, the memories' clock buffers and the clock gates), registers, and
-the rest as combinational logic. Registers, gates and macros keep their
+the rest as combinational logic. The macros' power that the table does not
+hold is added as the sign-off adds it: a memory's analysis power from the
+limits, and a hardened block's power from its own run. Registers, gates and macros keep their
 RTL instance path, so they are also summed by unit; combinational cells
 carry no path after synthesis and are only counted as a whole. The
 sign-off's own figures (report.json) are printed beside the sums, and the
@@ -93,7 +95,7 @@ def main():
     print(f"{'group':32s} {'mW':>9s}")
     for group in ("macros", "clock tree", "registers", "combinational", "physical"):
         print(f"{group:32s} {groups[group]:9.3f}")
-    print(f"{'macros, analysis power':32s} {macro_extra:9.3f}")
+    print(f"{'macros, analysis or own runs':32s} {macro_extra:9.3f}")
     print(f"{'sum':32s} {total:9.3f}")
     for key in ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
                 "leakage_power_mw", "internal_power_mw", "switching_power_mw"):

@@ -11,6 +11,34 @@ built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 
 ## Targets and results
 
+This branch holds release 1.1 while it is made: clock gating throughout,
+at both levels, for the specification's "full scan and clock gating
+throughout" and the power goals of 30.0 mW a bank and 260.0 mW at the
+top. It is not signed off yet. Release 1.0 is, and its results follow the
+table below.
+
+| target | limit | release 1.0 | release 1.1 so far |
+|---|---|---|---|
+| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.7 mW, 224.5 mW (the top's own 11.1 mW) |
+| clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates); gating measure passes at both levels |
+| memory clocks | gated by each macro's enable | every edge | gated; the six memories take 3.1 mW a bank (24.6 mW before) |
+| memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps |
+| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps | bank +20.8 ps, top +4.5 ps |
+| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps | bank +6.1 ps, top +8.8 ps |
+| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps (sign-off), the top's registers 21.1 ps (clock report, SS) | bank 18.0 ps, top 48.4 ps (sign-off); the top's registers 39.2 ps, banks' clock pins included 42.0 ps (clock report, SS) |
+| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 435.0 ps (sign-off); 491.4 ps at the top's latest register (clock report) |
+| static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% |
+| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,897 = 327,409 synthesized; 42,236 placed at the top |
+
+The bank's figures are those of its whole sign-off (run gating-2): every
+check passes but the record check, whose figures in `runs/signoff.csv` are
+still release 1.0's. The top's are from the sign-off's power, slack,
+clocks and ir groups on the same build, and the flow's clock report; its
+whole sign-off, the later revision on the new base and the release are
+still to be run (`signoff/pending` and Open below).
+
+### Release 1.0
+
 Both levels and the later revision are signed off. One
 `make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
 02f6c59 with an empty `build/` ran uninterrupted (run clean-1, 4 hours),
@@ -137,6 +165,33 @@ broken input (`make own-checks-broken`, `make gate-broken`,
 - `runs/`: the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off runs
 
 ## Open
+
+Release 1.1 is not made. What stands, each with its figure:
+
+- The top's whole sign-off has not been run on release 1.1. Its power,
+  slack and clocks groups pass on the gating-2 build; its electrical group
+  failed there on the scan enable's tree (1.9 ns of slew at 24 pins, since
+  the port nets held against repair took in scan_en's), which the flow now
+  leaves out, and the rebuilt top has not been judged again.
+- The later revision has not been rebuilt on the new base and signed off.
+  Its ECO ran on gating-2's top as far as its edit and repair: rpt_ready
+  into the new report registers reads -1.6 ps at the 441 ps budget on the
+  router's extraction, against +4.3 ps at release 1.0's sign-off.
+- At the top, the locked bench of release 1.0 catches 24 of 30 mutants of
+  the draw of release 1.1's RTL, under the 85% bar (`signoff/pending`); two
+  of the survivors drop a clock gate's reset term, which no bench run can
+  see, since every such register loads again before it is read.
+- The record check compares the figures with `runs/signoff.csv`, which
+  holds release 1.0's until one clean `make signoff SIGNOFF_FLAGS=--record`
+  renews it; until then it fails on power and wire length.
+- The bench's 12 runs take 49 s (bank) and 54 s (top) in the sign-off's
+  Verilator build, over the 40 s that keeps gate-level and mutant runs
+  short (release 1.0's top: 30 s). Verilator warns of 39 arrays now written
+  from several gated blocks, and the gates add clock domains; which of the
+  two costs the time was not measured.
+- Release 1.1's RTL is not proved equal to release 1.0's: gates open during
+  a reset let registers with no reset value load there, and the record
+  queue's spare entry is gone (doc/plan.rst, RTL freeze).
 
 Release 1.0 misses one target of the specification that the sign-off
 does not judge: clock gating throughout. Its top has no clock gate, and
