@@ -303,6 +303,26 @@ banks left out, unless a die is named.
      - 0
      - die 632.07 x 316.98 um (under the frozen area), 222.09 mW with
        eight banks; electrical fails on core_rst_n's port buffer
+   * - gating-2
+     - bank
+     - release 1.1 at the frozen outline: whole sign-off, 28 passed, record
+       fails (release 1.0's figures in runs/signoff.csv)
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, cells 6,850 um2, power 26.683 mW
+   * - gating-2
+     - top
+     - through routing; sign-off electrical, slack, power, clocks, ir:
+       electrical fails on the scan enable's tree (24 pins)
+     - +4.5 ps
+     - 0
+     - +8.8 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 44,532 cells, 224.51 mW with eight banks
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -381,3 +401,11 @@ settled how a gated memory's clock is hung, and found the top's gated trees
 unbalanced and its scan chains mixing gates, both mended in the flow. Its
 bank came out 0.9 um narrower than the frozen outline, which gating-2
 fixes.
+
+gating-2 built both levels again at the frozen outline (record gating-2).
+The bank passes every check of its whole sign-off but the record, which
+still compares with release 1.0's figures, at 26.7 mW. The top meets its
+power goal at 224.5 mW with eight banks and its slack at +4.5 ps; its
+electrical group failed on the scan enable's tree, which the held port nets
+had left unbuffered, and the flow was changed for it.
+

@@ -1,0 +1,110 @@
+gating-2: both levels at the frozen outline, and the bank's whole sign-off
+===========================================================================
+
+gating-2 is the build of release 1.1's RTL with the flow as record gating-1
+left it, and the bank's core held at release 1.0's width (146.664 um), so
+that both dies keep the outline frozen for release 1.0. The bank ran a
+whole sign-off. The top ran the sign-off's electrical, slack, power,
+clocks and ir groups, and the later revision was started on it.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL acq_bank: 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+     fail power_mw: 26.683, recorded as 49.133 (within 0.983)
+     fail wire_length_um: 2.7827e+05, recorded as 2.8447e+05 (within 5.69e+03)
+   SIGNOFF FAIL acq_top (--only electrical,slack,power,clocks,ir,goals,levels)
+     PASS slack 48 of 48, power 4 of 4, clocks 16 of 16, ir 2 of 2
+     fail slew/func/SS: 24 pins over; worst scan_enable_tree_1_0/A 1.884 ns (at most 0.32)
+     fail acq_bank: build/signoff/acq_bank/report.json says FAIL
+
+The bank's record check compares with runs/signoff.csv, which still holds
+release 1.0's figures; it passes once a clean run renews the file with
+``--record``. The top's levels check follows the bank's verdict, and its
+goals check had no area or throughput figure in a partial run.
+
+The top's electrical miss came from the port nets that the flow now holds
+so that no repair takes a port's buffer out (core_rst_n had lost its buffer
+in gating-1). Held, scan_en's port net kept the first buffers of the scan
+enable's tree 1.9 ns slow. The flow now holds every port net but the scan
+enable's and test mode's, whose trees the repairs build. The top built with
+that change has not yet been judged by the sign-off's electrical group.
+
+Before and after
+----------------
+
+Release 1.0's figures are clean-1's sign-off, or the rebuild of record
+power-1 where a row says so.
+
+====================================  ================  ================
+acq_bank                              release 1.0       gating-2
+====================================  ================  ================
+register bits behind a gate           9,237 of 9,812    9,496 of 9,720
+clock gates                           102               116
+memories with a gated clock           0 of 6            6 of 6
+power, workload, TT                   49.133 mW         26.683 mW
+  memories, from their view           24.631 mW         3.115 mW
+  clock tree and gates                2.408 mW          2.202 mW
+  registers                           4.014 mW          3.330 mW
+  combinational                       1.580 mW          1.536 mW
+  memories, analysis power            16.500 mW         16.500 mW
+setup slack, SS                       +28.9 ps          +20.8 ps
+hold slack, FF                        +4.0 ps           +6.1 ps
+clock skew (sign-off)                 18 ps             18.0 ps
+insertion (sign-off)                  175 ps            180.1 ps
+clock slew at the registers, TT       39.6 ps           38.8 ps
+worst memory lead at FF               0.4 ps (power-1)  10.6 ps
+static drop                           0.21%             0.47%
+cells filling the rows                64.9%             61.3% at the floorplan
+mutants, all and control              30 of 30, 16/20   29 of 30, 17 of 20
+====================================  ================  ================
+
+====================================  ================  ================
+acq_top                               release 1.0       gating-2
+====================================  ================  ================
+register bits behind a gate           0 of 12,114       10,886 of 12,114
+clock gates                           0                 429
+synthesized cells                     48,270            32,897
+placed cells                          55,366            44,532
+power, workload, TT, eight banks      426.768 mW        224.51 mW
+  the top's own                       33.704 mW         11.05 mW
+  clock tree and gates                10.175 mW         6.430 mW
+  registers                           21.905 mW         3.108 mW
+  combinational                       1.624 mW          1.513 mW
+setup slack, SS                       +44.4 ps          +4.5 ps
+hold slack, FF                        +9.0 ps           +8.8 ps
+clock latency (sign-off)              430.1 ps          435.0 ps
+clock skew (sign-off)                 not recorded      48.4 ps
+port register skew (sign-off)         12.0 ps           27.5 ps
+static drop, worst rail               1.05%             0.57%
+====================================  ================  ================
+
+The top's own registers fell from 21.9 to 3.1 mW and its tree from 10.2 to
+6.4 mW. Both power goals are met with room: 26.7 of 30.0 mW a bank and
+224.5 of 260.0 mW at the top. Of the top's figure, 132 mW is the memories'
+analysis power, which no design change moves.
+
+The price is timing at the top. Its setup slack fell from +44.4 to +4.5 ps:
+the gated trees spread the top's registers over 39 ps at SS (21 ps in
+release 1.0), and the worst path, from the command queue's read data into
+the scheduler's column lookup (u_control.u_scheduler.column_search), now
+meets with 4.5 ps; in gating-1 the search table's epoch capture was the
+worst at global route. The port registers' skew rose to 27.5 ps,
+inside the 33.9 ps that the port budgets leave.
+
+The bank's static drop rose from 0.21% to 0.47% of its 0.5% share, worst at
+a leaf buffer of the tree (clkbuf_leaf_0_core_clk), where the gated
+memories' feeds and the trees behind the new gates draw on the same rows.
+That is a thin margin and the first thing to watch in the next build.
+
+What was not run
+----------------
+
+The top's whole sign-off (bench, gate-level simulation, mutants,
+equivalence, DRC and LVS among its groups) and the later revision's
+sign-off were not run on gating-2, and neither was the flat timing across
+the hierarchy. The revision's ECO ran to its repaired edit (rpt_ready into
+its report registers at -1.6 ps on the router's extraction) and was
+stopped when the top's flow changed.
