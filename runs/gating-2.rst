@@ -99,6 +99,20 @@ a leaf buffer of the tree (clkbuf_leaf_0_core_clk), where the gated
 memories' feeds and the trees behind the new gates draw on the same rows.
 That is a thin margin and the first thing to watch in the next build.
 
+CI
+--
+
+.ci/run on a fresh clone of commit 995e560 (the flow of gating-2 with the
+scan enable left free), with CI=true and an empty HOME, passed every step in
+27 minutes: the bank's layout (6 min) and the top's (placement 1 min,
+routing 14 min), the gating measure of both levels and its broken cases,
+the record queue's failing case, the gates on the flow's results,
+equivalence of both levels' synthesized and routed netlists, the early
+sign-off of both levels, the reset and scan checks, and the function lane
+(bank 2 min; top 10 min, mutants open on the row in signoff/pending). The
+clone's top came out at setup +4.2 ps and hold +8.6 ps on the sign-off's
+extraction.
+
 What was not run
 ----------------
 

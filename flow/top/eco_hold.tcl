@@ -91,12 +91,13 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 # The scan enable's leaves were grouped at the first placement, and the
 # final one spreads some of them over 150 um of the spine. Case analysis
-# holds scan_en in both modes, which hides its slew from the timer but not
-# from the sign-off, so it is lifted and the slew repaired on the same
-# parasitics, to 90% of the cells' limit.
+# holds scan_en and test_mode in both modes, which hides their slew from the
+# timer but not from the sign-off (test_mode's repeaters to the banks read
+# 361 ps at SS in gating-2's CI build), so it is lifted and the slew repaired
+# on the same parasitics, to 90% of the cells' limit.
 foreach mode {func shift} {
   set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
 }
 set_mode func
 set cell_slew_limit 320
