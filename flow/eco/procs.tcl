@@ -247,7 +247,7 @@ proc ungated_leaves {flops} {
   foreach flop $flops {
     set net [[$flop findITerm CLK] getNet]
     set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]] || [behind_clock_gate $net]} {
       continue
     }
     if {![dict exists $leaves [$net getName]]} {
@@ -255,6 +255,26 @@ proc ungated_leaves {flops} {
     }
   }
   return [dict values $leaves]
+}
+
+# Whether a clock net is driven through buffers from a clock gate
+proc behind_clock_gate {net} {
+  while {[set driver [driver_iterm $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return 1
+    }
+    if {![is_repeater [$inst getMaster]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return 0
 }
 
 # A leaf with room whose registers see the clock within the port
