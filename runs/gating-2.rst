@@ -113,12 +113,52 @@ sign-off of both levels, the reset and scan checks, and the function lane
 clone's top came out at setup +4.2 ps and hold +8.6 ps on the sign-off's
 extraction.
 
+The top's electrical group again
+--------------------------------
+
+The CI build of commit 995e560 left scan_en free and its tree passed, but
+one repeater of test_mode's net to the banks read 361 ps at SS against the
+cells' 320 ps. The top's last repair now lifts the case analysis on
+test_mode as it does on scan_en before it mends slew. On the CI clone
+rebuilt with that (commit 5a6190f), the sign-off's electrical group passes
+13 of 13, the top meets setup by +4.4 ps and hold by +8.6 ps on the
+sign-off's extraction, and the gate on the flow's results, both
+equivalence proofs of the top and the reset and scan checks pass.
+
+The later revision
+------------------
+
+The revision's ECO was run twice on the CI clone's top. Both runs place the
+sample pins as planned and shift every scan chain through, but neither is
+fit for sign-off:
+
+======================================  ==================  ==================
+later revision on the gated base        first run           second run
+======================================  ==================  ==================
+cells added or moved                    1,037 (2.37%)       3,280 (7.49%)
+rpt_ready into the report registers     -42.2 ps            -187.7 ps
+report outputs                          +20.7 ps            -172.8 ps
+new registers' leaves                   some behind gates   free leaves only
+======================================  ==================  ==================
+
+The first run hung the new report registers on leaves behind the merge's
+clock gates, since its leaf test looked at the leaf buffer alone; the
+registers would then take the clock only when a merge entry loads. The
+test now walks up to the gate. With free leaves alone, the revision finds
+too few by the east pins: each leaf takes at most four new registers, the
+free leaves there are the base report registers' few, and the 138 new
+registers were spread over 33 leaves, farther from the pins, after which a
+repair round put in 746 buffers and the global route overflowed by 476
+edges. Release
+1.0's top had every register free, so the question never came up there.
+The base must leave room for the revision at the east edge: a leaf of its
+own beside the report output registers, as the north-west reserve keeps
+for the sample registers. That is the next change.
+
 What was not run
 ----------------
 
 The top's whole sign-off (bench, gate-level simulation, mutants,
 equivalence, DRC and LVS among its groups) and the later revision's
 sign-off were not run on gating-2, and neither was the flat timing across
-the hierarchy. The revision's ECO ran to its repaired edit (rpt_ready into
-its report registers at -1.6 ps on the router's extraction) and was
-stopped when the top's flow changed.
+the hierarchy. The revision's routed proof was not run on either ECO.

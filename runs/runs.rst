@@ -323,6 +323,16 @@ banks left out, unless a die is named.
      - 0
      - 0
      - die 635.58 x 316.98 um, 44,532 cells, 224.51 mW with eight banks
+   * - gating-2
+     - top-eco
+     - the ECO on the gated base, twice: count over 3% and rpt_ready
+       failing; no sign-off run
+     - -187.7 ps
+     - not kept
+     - -17.7 ps (FF)
+     - 476 edges
+     - 0
+     - 3,280 of 43,802 cells added or moved (7.49%)
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's

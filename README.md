@@ -169,14 +169,17 @@ broken input (`make own-checks-broken`, `make gate-broken`,
 Release 1.1 is not made. What stands, each with its figure:
 
 - The top's whole sign-off has not been run on release 1.1. Its power,
-  slack and clocks groups pass on the gating-2 build; its electrical group
-  failed there on the scan enable's tree (1.9 ns of slew at 24 pins, since
-  the port nets held against repair took in scan_en's), which the flow now
-  leaves out, and the rebuilt top has not been judged again.
-- The later revision has not been rebuilt on the new base and signed off.
-  Its ECO ran on gating-2's top as far as its edit and repair: rpt_ready
-  into the new report registers reads -1.6 ps at the 441 ps budget on the
-  router's extraction, against +4.3 ps at release 1.0's sign-off.
+  slack, clocks and ir groups pass on the gating-2 build. Its electrical
+  group failed there on the scan enable's and test mode's trees, which the
+  flow now repairs; on the CI clone rebuilt with the repair it passes 13 of
+  13 (run gating-2).
+- The later revision does not yet work on the gated base (record
+  gating-2). Its new report registers must join free clock leaves by the
+  east pins, and the base has too few there: with free leaves alone the ECO
+  adds or moves 7.49% of the top's cells (3% allowed) and rpt_ready misses
+  its 441 ps budget by 187.7 ps, against +4.3 ps in release 1.0. The base
+  needs a free leaf of its own at the east edge, as the north-west reserve
+  has for the sample registers.
 - At the top, the locked bench of release 1.0 catches 24 of 30 mutants of
   the draw of release 1.1's RTL, under the 85% bar (`signoff/pending`); two
   of the survivors drop a clock gate's reset term, which no bench run can
