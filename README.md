@@ -7,7 +7,7 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top after routing (run closure-1)](runs/closure-1-top.png)
+![acq_top of release 1.1 after routing (run gating-2)](runs/gating-2-top.png)
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ table below.
 | clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps (sign-off), the top's registers 21.1 ps (clock report, SS) | bank 18.0 ps, top 48.4 ps (sign-off); the top's registers 39.2 ps, banks' clock pins included 42.0 ps (clock report, SS) |
 | insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 435.0 ps (sign-off); 491.4 ps at the top's latest register (clock report) |
 | static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% |
-| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,897 = 327,409 synthesized; 42,236 placed at the top |
+| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,897 = 327,409 synthesized; 44,532 placed at the top |
 
 The bank's figures are those of its whole sign-off (run gating-2): every
 check passes but the record check, whose figures in `runs/signoff.csv` are
@@ -136,6 +136,7 @@ written under `build/`.
 | `make gating-eco` | the same for the later revision, with the top's reasons and its own (`designs/acq_top-eco.free.tsv`) |
 | `make gating-broken` | the gating measure on small hand-written netlists (`tests/cases/gating`): it must reject a free byte without a reason together with a stale reason, a clock through logic, behavioural code and a missing record, and pass a level whose free groups all have reasons |
 | `make check-tools` | checks that the four installed tools are on the path and start; `make ci` runs it first |
+| `make record-queue-broken` | the record queue's own bench in the simulator and in Verilator: its assertion must stay quiet while records are taken and stop the run when a record is pushed while the head waits |
 | `make check-latency`, `make check-latency-gates` | the sample latency from the pins to each bank's segment buffer, on the RTL in the simulator and in Verilator, then on the routed netlists of the bank and the top |
 | `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
 | `make early` | the sign-off command's early checks on the placed designs |
@@ -149,11 +150,13 @@ The sign-off command is the project's sign-off and is not part of this
 repository. The checks that it does not make are the project's own: the
 scan shift, the four-state reset simulation, flat timing, the clock measures
 (`scripts/clock_report.tcl`), the floorplan check, the gate on the flow's
-results, the sample latency and the clock gating measure
-(`scripts/gating_report.py`). Each has a target that shows it failing on a
-broken input (`make own-checks-broken`, `make gate-broken`,
+results, the sample latency, the record queue's assertion and the clock
+gating measure (`scripts/gating_report.py`). Each has a target that shows
+it failing on a broken input (`make own-checks-broken`, `make gate-broken`,
 `make gate-checks-broken`, `make equiv-final-broken`, `make latency-broken`,
-`make gating-broken`).
+`make gating-broken`, `make record-queue-broken`). The clock report's
+memory lead check was seen failing on the first gated bank (record
+gating-1).
 
 ## Documents
 
