@@ -113,6 +113,24 @@ sign-off of both levels, the reset and scan checks, and the function lane
 clone's top came out at setup +4.2 ps and hold +8.6 ps on the sign-off's
 extraction.
 
+Flat timing across the hierarchy
+--------------------------------
+
+``make check-flat`` on gating-2's layouts and the sign-off's parasitics of
+both levels passes every item:
+
+.. code-block:: text
+
+   PASS flat func slow setup: worst slack 4.2 ps at u_control.u_scheduler.column_search[30]$_DFF_P_/D
+   PASS flat func fast hold: worst slack 5.9 ps at g_bank[0].u_bank/u_back.u_noncoherent.power[1]$_DFF_P_/D
+   PASS flat func slow bank spread g_bank[0]: 57.3 ps within 60 ps
+   PASS flat func slow engine spread: 77.1 ps within 120 ps over 89460 clock pins
+
+The engine spread rose from 71.9 ps (clean-1) to 77.1 ps, inside the aim
+of 100 ps that leaves the later revision room. The spread within a bank
+rose from 47.5 to 57.3 ps, because the memory pins now stand about 40 ps
+ahead of their registers; it is the thinnest clock figure of the release.
+
 The top's electrical group again
 --------------------------------
 
@@ -160,5 +178,5 @@ What was not run
 
 The top's whole sign-off (bench, gate-level simulation, mutants,
 equivalence, DRC and LVS among its groups) and the later revision's
-sign-off were not run on gating-2, and neither was the flat timing across
-the hierarchy. The revision's routed proof was not run on either ECO.
+sign-off were not run on gating-2. The revision's routed proof was not run
+on either ECO.

@@ -27,6 +27,7 @@ table below.
 | hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps | bank +6.1 ps, top +8.8 ps |
 | clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps (sign-off), the top's registers 21.1 ps (clock report, SS) | bank 18.0 ps, top 48.4 ps (sign-off); the top's registers 39.2 ps, banks' clock pins included 42.0 ps (clock report, SS) |
 | insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 435.0 ps (sign-off); 491.4 ps at the top's latest register (clock report) |
+| engine spread, flat, SS | 120 ps across the engine, 60 ps in a bank | 71.9 ps, 47.5 ps | 77.1 ps, 57.3 ps (make check-flat); flat setup +4.2 ps, hold +5.9 ps |
 | static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% |
 | cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,897 = 327,409 synthesized; 44,532 placed at the top |
 
