@@ -257,6 +257,16 @@ proc ungated_leaves {flops} {
   return [dict values $leaves]
 }
 
+# Whether a leaf clocks a register whose name matches the pattern
+proc leaf_serves {net pattern} {
+  foreach iterm [$net getITerms] {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Whether a clock net is driven through buffers from a clock gate
 proc behind_clock_gate {net} {
   while {[set driver [driver_iterm $net]] ne "NULL"} {
@@ -283,6 +293,7 @@ proc behind_clock_gate {net} {
 # leaves the most of the period to the output paths
 proc nearest_leaf {flop flops} {
   global leaf_counts leaf_added_sinks leaf_places leaf_arrivals core_clock port_register_skew
+  global report_leaf_pattern report_leaf_added_sinks
   if {![info exists leaf_places]} {
     set leaf_places [ungated_leaves $flops]
     set leaf_arrivals [dict create mean [mean_register_arrival $core_clock]]
@@ -296,7 +307,11 @@ proc nearest_leaf {flop flops} {
       dict set leaf_arrivals $name [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
     }
     set gap [expr {[dict get $leaf_arrivals $name] - [dict get $leaf_arrivals mean]}]
-    if {[dict get $leaf_counts $name] < $leaf_added_sinks && abs($gap) <= $port_register_skew} {
+    set room $leaf_added_sinks
+    if {[leaf_serves $net $report_leaf_pattern]} {
+      set room $report_leaf_added_sinks
+    }
+    if {[dict get $leaf_counts $name] < $room && abs($gap) <= $port_register_skew} {
       lappend choices [list $gap $net]
       if {[llength $choices] == 4} {
         break

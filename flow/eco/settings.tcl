@@ -18,7 +18,12 @@ set port_buffer_master BUFx4f_ASAP7_75t_L
 
 # New registers join the nearest ungated leaves of the registers' tree,
 # at most this many on one leaf, so that no leaf buffer's slew moves far.
+# The base's report output registers stay on the free clock to be the
+# revision's leaves by the east pins; with the rest of the top gated they
+# are the only free leaves there, so each of theirs takes more.
 set leaf_added_sinks 4
+set report_leaf_pattern {u_report_out.rpt_*}
+set report_leaf_added_sinks 16
 
 # Cells of the base that the sweep never removes, however dead
 set kept_patterns {spare_* clock_* clkbuf_* scan_enable_tree_*}
