@@ -146,32 +146,40 @@ equivalence proofs of the top and the reset and scan checks pass.
 The later revision
 ------------------
 
-The revision's ECO was run twice on the CI clone's top. Both runs place the
-sample pins as planned and shift every scan chain through, but neither is
-fit for sign-off:
+The revision's ECO was run three times on the CI clone's top. Every run
+places the sample pins as planned and shifts every scan chain through:
 
-======================================  ==================  ==================
-later revision on the gated base        first run           second run
-======================================  ==================  ==================
-cells added or moved                    1,037 (2.37%)       3,280 (7.49%)
-rpt_ready into the report registers     -42.2 ps            -187.7 ps
-report outputs                          +20.7 ps            -172.8 ps
-new registers' leaves                   some behind gates   free leaves only
-======================================  ==================  ==================
+======================================  ============  ============  ============
+later revision on the gated base        first         second        third
+======================================  ============  ============  ============
+new registers' leaves                   some gated    free, 4 each  free, report
+                                                                    leaves 16
+leaves that took new registers          not kept      33            9
+cells added or moved (3% allowed)       2.37%         7.49%         2.29%
+rpt_ready into the report registers     -42.2 ps      -187.7 ps     -29.9 ps
+report outputs                          +20.7 ps      -172.8 ps     -3.7 ps
+hold at FF                              +6.0 ps       -17.7 ps      +5.4 ps
+======================================  ============  ============  ============
 
+Slacks are the flow's on the sign-off's extraction, at the 441 ps budgets.
 The first run hung the new report registers on leaves behind the merge's
-clock gates, since its leaf test looked at the leaf buffer alone; the
-registers would then take the clock only when a merge entry loads. The
-test now walks up to the gate. With free leaves alone, the revision finds
-too few by the east pins: each leaf takes at most four new registers, the
-free leaves there are the base report registers' few, and the 138 new
-registers were spread over 33 leaves, farther from the pins, after which a
-repair round put in 746 buffers and the global route overflowed by 476
-edges. Release
-1.0's top had every register free, so the question never came up there.
-The base must leave room for the revision at the east edge: a leaf of its
-own beside the report output registers, as the north-west reserve keeps
-for the sample registers. That is the next change.
+clock gates, since its leaf test looked at the leaf buffer alone; those
+registers would take the clock only when a merge entry loads. The test now
+walks up to the gate. With free leaves alone and four new registers a leaf,
+the revision found too few leaves by the east pins, since the base report
+registers' are the only free ones there, and spread the 138 new registers
+over 33 leaves farther off; a repair round then put in 746 buffers and the
+global route overflowed by 476 edges. The report output registers' leaves
+now take up to 16 new registers each, which brings the count back to
+2.29%.
+
+rpt_ready still misses by 29.9 ps. The report leaves arrive 8 to 9 ps
+after the registers' mean, and hold at FF from the port then takes eight
+hold buffers ahead of rpt_valid's new register, about 120 ps at SS. In
+release 1.0 the same path met with +4.3 ps. The base must give the
+revision an earlier free leaf by the east pins, or the revision's report
+register an earlier clock, and that is the next change. The revision's
+sign-off was not run.
 
 What was not run
 ----------------

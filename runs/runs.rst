@@ -325,14 +325,14 @@ banks left out, unless a die is named.
      - die 635.58 x 316.98 um, 44,532 cells, 224.51 mW with eight banks
    * - gating-2
      - top-eco
-     - the ECO on the gated base, twice: count over 3% and rpt_ready
-       failing; no sign-off run
-     - -187.7 ps
+     - the ECO on the gated base, three times; the last meets the count and
+       misses rpt_ready; no sign-off run
+     - -29.9 ps
      - not kept
-     - -17.7 ps (FF)
-     - 476 edges
+     - +5.4 ps (FF)
      - 0
-     - 3,280 of 43,802 cells added or moved (7.49%)
+     - 0
+     - 1,003 of 43,802 cells added or moved (2.29%)
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's

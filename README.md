@@ -177,13 +177,12 @@ Release 1.1 is not made. What stands, each with its figure:
   group failed there on the scan enable's and test mode's trees, which the
   flow now repairs; on the CI clone rebuilt with the repair it passes 13 of
   13 (run gating-2).
-- The later revision does not yet work on the gated base (record
-  gating-2). Its new report registers must join free clock leaves by the
-  east pins, and the base has too few there: with free leaves alone the ECO
-  adds or moves 7.49% of the top's cells (3% allowed) and rpt_ready misses
-  its 441 ps budget by 187.7 ps, against +4.3 ps in release 1.0. The base
-  needs a free leaf of its own at the east edge, as the north-west reserve
-  has for the sample registers.
+- The later revision does not yet meet its timing on the gated base
+  (record gating-2). Its ECO adds or moves 2.29% of the top's cells, but
+  rpt_ready misses its 441 ps budget by 29.9 ps (flow, on the sign-off's
+  extraction), against +4.3 ps in release 1.0: the free leaves by the east
+  pins, the base report registers', arrive 8 to 9 ps late, and hold from
+  the port then takes about 120 ps of padding. Its sign-off was not run.
 - At the top, the locked bench of release 1.0 catches 24 of 30 mutants of
   the draw of release 1.1's RTL, under the 85% bar (`signoff/pending`); two
   of the survivors drop a clock gate's reset term, which no bench run can
