@@ -21,7 +21,7 @@ follow_edits
 # The base holds its port nets so that no repair takes a port's buffer out.
 # The edit moves rpt_ready and the report outputs onto new registers, so it
 # lets them go, and holds them again before its own repairs.
-unset_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+unset_dont_touch [held_port_nets]
 
 # registers of the base by location, for clocks and scan
 set groups [scan_flops_by_clock]
@@ -136,7 +136,7 @@ dict for {name run} $runs {
 report_leaves
 
 # place, route and time the edit; then repair on the routed wires
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch [held_port_nets]
 puts "eco: [follow_edits]"
 puts "eco: [follow_edits -detailed]"
 report_port_paths "edited, the router's extraction"
