@@ -178,13 +178,16 @@ after the registers' mean, and hold at FF from the port then takes eight
 hold buffers ahead of rpt_valid's new register, about 120 ps at SS. In
 release 1.0 the same path met with +4.3 ps. The base must give the
 revision an earlier free leaf by the east pins, or the revision's report
-register an earlier clock, and that is the next change. The revision's
-sign-off was not run.
+register an earlier clock, and that is the next change. The third run was
+made again on commit e9de9b9, whose edit leaves the scan enable's and test
+mode's port nets free as the base does: it gave the same figures, and its
+routed netlist was proved equal to the patched RTL. The revision's sign-off
+was not run.
 
 What was not run
 ----------------
 
 The top's whole sign-off (bench, gate-level simulation, mutants,
 equivalence, DRC and LVS among its groups) and the later revision's
-sign-off were not run on gating-2. The revision's routed proof was not run
-on either ECO.
+sign-off were not run on gating-2. The revision's routed proof was run on
+the third ECO only.

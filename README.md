@@ -182,7 +182,8 @@ Release 1.1 is not made. What stands, each with its figure:
   rpt_ready misses its 441 ps budget by 29.9 ps (flow, on the sign-off's
   extraction), against +4.3 ps in release 1.0: the free leaves by the east
   pins, the base report registers', arrive 8 to 9 ps late, and hold from
-  the port then takes about 120 ps of padding. Its sign-off was not run.
+  the port then takes about 120 ps of padding. Its routed netlist is
+  proved equal to the patched RTL; its sign-off was not run.
 - At the top, the locked bench of release 1.0 catches 24 of 30 mutants of
   the draw of release 1.1's RTL, under the 85% bar (`signoff/pending`); two
   of the survivors drop a clock gate's reset term, which no bench run can
