@@ -9,12 +9,12 @@ proc tune_repairs {} {
 
 # The reserve's leaf counts as a sink, and the trees keep within a skew
 # limit rather than spending skew on timing
-proc build_clock_trees {nets root_master buffers leaf_gates} {
+proc build_clock_trees {nets root_master buffers leaf_gates {options {}}} {
   global tree_max_skew
   if {[llength $leaf_gates]} {
     set_cts_config -leaf_gates $leaf_gates
   }
-  clock_tree_synthesis -clk_nets $nets -root_buf $root_master -buf_list $buffers -max_skew $tree_max_skew
+  clock_tree_synthesis -clk_nets $nets -root_buf $root_master -buf_list $buffers -max_skew $tree_max_skew {*}$options
 }
 
 # repairs on extracted wires, each round routed again
