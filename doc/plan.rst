@@ -355,11 +355,12 @@ Three cautions shape the gates:
 * rpt_valid, and every register that rpt_ready reaches, stays on the free
   clock. rpt_ready met its register by only +4.3 ps at the later revision's
   441 ps budget in release 1.0, and a gate's enable would lose that. The
-  report output registers (rpt_valid and rpt_data) are also the free leaf
-  by the east pins that the later revision's report registers join on its
-  frozen tree, and the sample port registers stay free because that revision
-  feeds them from new pin registers. The reserve in the north-west corner
-  keeps its own free leaf for the spare flops.
+  report output registers (rpt_valid and rpt_data) stand by the east pins
+  on free leaves of their own, which the later revision's report registers
+  join on its frozen tree, and the sample port registers stay free because
+  that revision feeds them from new pin registers. The reserve in the
+  north-west corner keeps its own free leaf for the spare flops (clock tree
+  below).
 * Every gate is open while its reset is asserted, so a gated register takes
   its reset value, or its input, during a reset and never keeps stale state
   through one. Registers with no reset value therefore load during a reset
@@ -731,6 +732,24 @@ were not balanced against the rest, and some gated registers came 200 ps
 after the others. The scan chains run gate group by gate group, as the
 bank's do, because flops behind different gates differ by up to 50 ps and
 every change of gate along a chain needs hold padding in shift.
+
+Two groups of free registers stand far from the hub: the report output
+registers, which stand in columns by their pins at the spine's east end,
+and the spare flops of the north-west reserve. Each gets a root of its own
+there, fed from the hub by a chain of buffers, one every 60 um (west along
+the spine and north up the west column for the reserve), and each chain is
+padded, or moved up the tree, until its registers meet the mean arrival at
+SS. The report registers' leaves are built with at most 8 registers on a
+BUFx12f each, so that the later revision's report registers join them
+within the clock slew limit. The chains are there because the corners
+scale wire and cells differently. The port budgets count from the register
+nearest the mean at every corner, which on the gated top sits behind a
+gate at the end of a tree of cells. Hung from the tree builder's long
+wires east, the later revision's rpt_valid register came 23 ps before
+that register at SS and 80 ps after it at FF in record gating-2, and
+rpt_ready then needed hold padding at FF that setup at SS could not pay
+(-29.9 ps). The reserve's leaf, once hung by one long wire, came 337 ps
+after the hub at FF in a trial of record gating-3.
 
 The placement's estimate of that balance is not good enough. In route-2 the
 extracted tree over the spine came out about 20 ps faster than estimated,

@@ -260,6 +260,17 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centroid {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
 # Registers in order along a Hilbert curve over the die, so that any run
 # of the order is a compact patch. The curve keeps the die's aspect.
 proc curve_order {flops} {
@@ -299,15 +310,9 @@ proc clock_group_order {flops} {
   set side 65536
   set keyed {}
   dict for {gate members} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach flop $members {
-      lassign [inst_center $flop] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set gx [expr {min($side - 1, int(($sum_x / [llength $members] - [$die xMin]) / $span * $side))}]
-    set gy [expr {min($side - 1, int(($sum_y / [llength $members] - [$die yMin]) / $span * $side))}]
+    lassign [centroid $members] cx cy
+    set gx [expr {min($side - 1, int(($cx - [$die xMin]) / $span * $side))}]
+    set gy [expr {min($side - 1, int(($cy - [$die yMin]) / $span * $side))}]
     lappend keyed [list [hilbert_index $side $gx $gy] $gate]
   }
   set ordered {}

@@ -16,8 +16,8 @@ proc open_top_stage {database} {
 proc tune_repairs {} {
 }
 
-proc build_clock_trees {nets root_master buffers leaf_gates} {
-  clock_tree_synthesis -clk_nets $nets -root_buf $root_master -buf_list $buffers
+proc build_clock_trees {nets root_master buffers leaf_gates {options {}}} {
+  clock_tree_synthesis -clk_nets $nets -root_buf $root_master -buf_list $buffers {*}$options
 }
 
 proc repair_routed {} {
@@ -199,39 +199,6 @@ proc balance_hub {hub bank_iterms lib_file pad_master} {
   return $added
 }
 
-# The reserve's leaf sits far from the registers' tree, which the tree
-# builder reaches late. Its input moves up the tree, one driver at a time,
-# to the net that leaves the latest register earliest: a net high in the
-# tree brings the spare flops in, but its long wire to the reserve slows
-# every other leaf below it.
-proc rehang_leaf {leaf} {
-  global core_clock
-  set input [$leaf findITerm A]
-  set best_net [$input getNet]
-  set best_latest 1e9
-  set net $best_net
-  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    lassign [register_arrivals $core_clock] mean latest
-    puts [format "leaf: %s from %s, registers' mean %.1f ps, latest %.1f ps" [$leaf getName] [$net getName] $mean $latest]
-    if {$latest < $best_latest} {
-      set best_latest $latest
-      set best_net $net
-    }
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  $input disconnect
-  $input connect $best_net
-  estimate_parasitics -placement
-  return [$best_net getName]
-}
-
 # Registers on port paths must stand near the clock's mean arrival. Each
 # one that comes over the limit late moves its clock pin up the tree, a
 # driver at a time, while that brings it nearer the mean.
@@ -263,29 +230,218 @@ proc pull_port_registers {clock limit} {
     if {$clock ni [lmap each [get_property $pin clocks] {get_name $each}]} {
       continue
     }
-    set gap [expr {[get_property $pin arrival_max_rise] - $mean}]
-    while {$gap > $limit} {
-      set net [$clock_pin getNet]
-      set driver [driver_iterm $net]
-      if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
-        break
-      }
-      $clock_pin disconnect
-      $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    incr moved [pull_up $clock_pin [list $pin] $mean $limit "port register: $name"]
+  }
+  return $moved
+}
+
+# Moves a clock input up the tree, a driver at a time, while the mean
+# arrival at the pins is over the limit after the mean given and the move
+# brings it nearer. Returns the moves.
+proc pull_up {input pins mean limit label} {
+  set moved 0
+  set gap [expr {[mean_arrival $pins] - $mean}]
+  while {$gap > $limit} {
+    set net [$input getNet]
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set next [expr {[mean_arrival $pins] - $mean}]
+    if {abs($next) >= abs($gap)} {
+      $input disconnect
+      $input connect $net
       estimate_parasitics -placement
-      set next [expr {[get_property $pin arrival_max_rise] - $mean}]
-      if {abs($next) >= abs($gap)} {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        estimate_parasitics -placement
-        break
-      }
-      puts [format "port register: %s from %+.1f to %+.1f ps of the mean" $name $gap $next]
-      set gap $next
+      break
+    }
+    puts [format "%s from %+.1f to %+.1f ps of the mean" $label $gap $next]
+    set gap $next
+    incr moved
+  }
+  return $moved
+}
+
+# Location of every placed cell but the fillers
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced] && ![string match "FILLER*" [[$inst getMaster] getName]]} {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
+  return $places
+}
+
+# Cells that stand farther than the limit (um) from their place go back to
+# it; returns their count
+proc restore_places {places limit} {
+  set block [ord::get_db_block]
+  set reach [dbu $limit]
+  set moved 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    lassign $place x y
+    lassign [$inst getLocation] nx ny
+    if {abs($nx - $x) + abs($ny - $y) > $reach} {
+      puts [format "eco: %s back from (%.1f %.1f) to (%.1f %.1f)" $name [microns $nx] [microns $ny] [microns $x] [microns $y]]
+      $inst setLocation $x $y
       incr moved
     }
   }
   return $moved
+}
+
+# Registers whose names match the pattern
+proc matching_registers {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Each register whose name matches the pattern drives the port named after
+# it. They go in columns by their pins, in the pins' order along the edge,
+# on the row at each pin, and are fixed until global placement has put the
+# rest around them. Returns the registers.
+proc hold_report_registers {pattern columns inset pitch} {
+  set block [ord::get_db_block]
+  set entries {}
+  foreach inst [matching_registers $pattern] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^[^.]+\.([^$]+)\$} $name -> port] || [set bterm [$block findBTerm $port]] eq "NULL"} {
+      error "report: no port for register $name"
+    }
+    lassign [bterm_location $bterm] x y
+    lappend entries [list $y $x $inst]
+  }
+  if {![llength $entries]} {
+    error "report: no register matches $pattern"
+  }
+  set rows [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]
+  set placed {}
+  set index 0
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry y x inst
+    set row ""
+    foreach pair $rows {
+      set box [[lindex $pair 1] getBBox]
+      if {$y >= [$box yMin] && $y < [$box yMax] && $x > [$box xMin]} {
+        set row [lindex $pair 1]
+        break
+      }
+    }
+    if {$row eq ""} {
+      error "report: no row at the pin of [$inst getName]"
+    }
+    set site [[$row getSite] getWidth]
+    set left [expr {$x - [dbu $inset] - ($index % $columns) * [dbu $pitch] - [[$inst getMaster] getWidth]}]
+    set left [expr {[[$row getBBox] xMin] + (($left - [[$row getBBox] xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    incr index
+  }
+  return $placed
+}
+
+# Register clock pins below a buffer, through the tree it drives
+proc registers_below {buffer} {
+  set pins {}
+  foreach {net depth} [tree_nets [[$buffer findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        lappend pins [get_pins [iterm_pin_name $iterm]]
+      }
+    }
+  }
+  return $pins
+}
+
+# A chain of buffers from the driver of a net to a load, one at each pitch
+# (um) along straight runs through the corner points given ({x y} in
+# database units); returns the chain's cells, the load last
+proc feed_chain {net load master_name pitch name {corners {}}} {
+  set points [concat [list [iterm_location [driver_iterm $net]]] $corners [list [iterm_location [$load findITerm A]]]]
+  set length 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set steps [expr {max(1, int(ceil($length / double([dbu $pitch]))))}]
+  set cells {}
+  for {set step 1} {$step < $steps} {incr step} {
+    # the point this far along the runs
+    set left [expr {$length * $step / double($steps)}]
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      lassign [lindex $points [expr {$index - 1}]] x0 y0
+      lassign [lindex $points $index] x1 y1
+      set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$left <= $run || $index == [llength $points] - 1} {
+        set share [expr {$run > 0 ? min(1.0, $left / $run) : 0.0}]
+        break
+      }
+      set left [expr {$left - $run}]
+    }
+    set cell [trunk_buffer ${name}_$step $master_name [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_${step}_out]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    lappend cells $cell
+  }
+  [$load findITerm A] connect $net
+  return [concat $cells [list $load]]
+}
+
+# The registers below a chain meet the mean arrival of all registers: pads
+# go in ahead of the chain's head while they come earlier by over half a
+# pad, and the head moves up the tree while they come later by over the
+# limit. Returns the pads' and moves' count.
+proc balance_feed {head root pad_master limit} {
+  global core_clock
+  set pins [registers_below $root]
+  lassign [iterm_location [$head findITerm A]] x y
+  set location [list [microns $x] [microns $y]]
+  set step 20.0
+  set pads 0
+  unset_dont_touch [get_cells [$head getName]]
+  set moves [pull_up [$head findITerm A] $pins [mean_register_arrival $core_clock] $limit "feed: [$head getName]"]
+  for {set round 0} {$round < 32} {incr round} {
+    set gap [expr {[mean_arrival $pins] - [mean_register_arrival $core_clock]}]
+    puts [format "feed: registers below %s %+.1f ps of the mean" [$root getName] $gap]
+    if {$gap > -$step / 2} {
+      break
+    }
+    set before [mean_arrival $pins]
+    set pad [insert_buffer -buffer_cell $pad_master -load_pins [get_pins [$head getName]/A] -location $location \
+      -buffer_name clock_feed_pad -net_name clock_feed_pad]
+    set_dont_touch [get_cells [$head getName]]
+    set head [[ord::get_db_block] findInst [get_name $pad]]
+    estimate_parasitics -placement
+    set step [expr {max(5.0, [mean_arrival $pins] - $before)}]
+    incr pads
+  }
+  set_dont_touch [get_cells [$head getName]]
+  return [expr {$pads + $moves}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 # Insertion and skew at each corner, the banks' own insertion included

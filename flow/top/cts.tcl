@@ -100,16 +100,37 @@ set register_net [odb::dbNet_create $block clock_registers]
 [$hub findITerm Y] connect $register_net
 
 # The reserve keeps a leaf of its own for the spare flops, which a later
-# change can join without touching the rest of the tree
+# change can join without touching the rest of the tree. It is fed from
+# the hub by a chain of buffers, west along the spine and north up the
+# west column: hung from the tree by one long wire, as the leaf once was,
+# it came 337 ps after the hub at FF and the sample pins missed hold by
+# 40 ps in the later revision.
 set reserve_box [[lindex [$block getBlockages] 0] getBBox]
 set reserve_leaf [trunk_buffer clock_reserve_leaf $reserve_leaf_master \
   [expr {([$reserve_box xMin] + [$reserve_box xMax]) / 2}] [expr {([$reserve_box yMin] + [$reserve_box yMax]) / 2}]]
 set reserve_net [odb::dbNet_create $block clock_reserve]
 [$reserve_leaf findITerm Y] connect $reserve_net
-[$reserve_leaf findITerm A] connect $register_net
+set reserve_feed [feed_chain $register_net $reserve_leaf $feed_master $feed_pitch clock_reserve_feed \
+  [list [list [lindex [iterm_location [$reserve_leaf findITerm A]] 0] $spine_mid]]]
+
+# The report registers' root stands amid them by the east pins, fed from
+# the hub by a chain of buffers along the spine. Hung from the tree
+# builder's own long wires east, the report registers' clock had scaled
+# less between the corners than the gated registers' trees of cells: it
+# came about 50 ps before the mean register at SS and 48 ps after it at
+# FF, and in the later revision hold from rpt_ready then took padding that
+# setup could not pay. The chain's cells scale nearer as the trees' do.
+set report_flops [matching_registers $report_registers]
+set report_root [trunk_buffer clock_report_root $report_root_master {*}[centroid $report_flops]]
+set report_net [odb::dbNet_create $block clock_report]
+[$report_root findITerm Y] connect $report_net
+set report_feed [feed_chain $register_net $report_root $feed_master $feed_pitch clock_report_feed]
+set feed_names [lmap cell [concat $reserve_feed $report_feed] {$cell getName}]
+puts "feeds: [expr {[llength $reserve_feed] - 1}] buffers to the reserve's leaf, [expr {[llength $report_feed] - 1}] to the report root"
 
 set registers 0
 set spares 0
+set reports 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {$inst eq $root || [[$inst getMaster] isBlock]} {
@@ -119,19 +140,22 @@ foreach iterm $sinks {
   if {[string match "spare_flop_*" [$inst getName]]} {
     $iterm connect $reserve_net
     incr spares
+  } elseif {[lsearch -exact $report_flops $inst] >= 0} {
+    $iterm connect $report_net
+    incr reports
   } else {
     $iterm connect $register_net
     incr registers
   }
 }
-puts "trunk: $registers registers on the hub, $spares spare flops on the reserve leaf"
+puts "trunk: $registers registers on the hub, $spares spare flops on the reserve leaf, $reports report registers on their root"
 
 detailed_placement
 
 # wide and spaced wires on the trunk, which the later steps keep as they are
 create_ndr -name clock_trunk -width *2 -spacing *2
 hold_trunk
-set_dont_touch [get_cells clock_reserve_leaf]
+set_dont_touch [get_cells $feed_names]
 
 # Trees behind every clock gate first, then below the hub, on the reserve
 # leaf and on hclk. A gate's net gets a tree only where it is listed, and a
@@ -146,13 +170,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "trees: [llength $gated_nets] gated nets"
+build_clock_trees clock_report $report_leaf_master $tree_masters {} \
+  [list -sink_clustering_size $report_leaf_sinks -sink_clustering_buffer $report_leaf_master]
 build_clock_trees $gated_nets $hub_master $tree_masters {}
-build_clock_trees [list clock_registers clock_reserve $fabric_clock] $hub_master $tree_masters [list clock_reserve_leaf]
+build_clock_trees [list clock_registers clock_reserve $fabric_clock] $hub_master $tree_masters \
+  [list [[lindex $reserve_feed 0] getName] [[lindex $report_feed 0] getName]]
+set report_tree {}
+foreach {net depth} [tree_nets $report_net] {
+  set driver [driver_iterm $net]
+  if {[$driver getInst] ne $report_root} {
+    lappend report_tree [[$driver getInst] getName]
+  }
+}
+set_dont_touch [get_cells $report_tree]
+puts "report: [llength $report_tree] buffers below the root, held as built"
 propagate_clocks
 estimate_parasitics -placement
-unset_dont_touch [get_cells clock_reserve_leaf]
-puts "leaf: clock_reserve_leaf hangs from [rehang_leaf $reserve_leaf]"
-set_dont_touch [get_cells clock_reserve_leaf]
 
 # Hold the hub back until the registers meet the banks' flops at the slow
 # corner. The placement's estimate came within about 10 ps of the extracted
@@ -162,6 +195,9 @@ balance_hub $hub [concat {*}[dict values $bank_pins]] [lindex $::env(EXTRA_LIBS_
 detailed_placement
 hold_trunk
 report_trunk
+puts "reserve feed: [balance_feed [lindex $reserve_feed 0] $reserve_leaf $pad_master $feed_skew] pads or moves"
+puts "report feed: [balance_feed [lindex $report_feed 0] $report_root $pad_master $feed_skew] pads or moves"
+detailed_placement
 
 set ::clock_tree_built 1
 reread_constraints

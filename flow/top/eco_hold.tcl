@@ -95,6 +95,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # timer but not from the sign-off (test_mode's repeaters to the banks read
 # 361 ps at SS in gating-2's CI build), so it is lifted and the slew repaired
 # on the same parasitics, to 90% of the cells' limit.
+set places [cell_places]
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
@@ -103,6 +104,15 @@ set_mode func
 set cell_slew_limit 320
 set_max_transition [expr {0.9 * $cell_slew_limit}] [current_design]
 repair_design
+
+# That repair also mends setup in a mode that the lifted case makes miss,
+# and in doing so it carried an inverter on a functional path 91 um down
+# the spine, which then missed setup by 31.5 ps. Cells that it moved
+# farther than the limit go back where they stood, and every cell is then
+# legalized within the limit, the fillers out of the way.
+puts "eco: [restore_places $places $eco_max_displacement] cells moved back"
+remove_fillers
+detailed_placement -max_displacement $eco_max_displacement
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"

@@ -156,7 +156,12 @@ global_connect
 
 # pins follow the first placement, then the real one
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+set report_flops [hold_report_registers $report_registers $report_columns $report_inset $report_column_pitch]
+puts "report: [llength $report_flops] registers held by their pins"
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $report_flops {
+  $inst setPlacementStatus PLACED
+}
 
 # A buffer at every port that switches, as the sign-off asks. The port nets
 # are held, since a later repair took core_rst_n's buffer out and left the

@@ -81,6 +81,29 @@ set reserve_leaf_master BUFx4f_ASAP7_75t_L
 set tree_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_max_skew 40
 
+# The report output registers stand in columns by their pins at the
+# spine's east end, this far in from the pins and this far apart, and are
+# held there through global placement. A root of their own there drives
+# their free leaves, the ones by the east pins that the later revision's
+# report stage joins: each leaf takes at most report_leaf_sinks of them on
+# a report_leaf_master, which leaves room for the revision's registers
+# within the clock slew limit.
+set report_registers {u_report_out.rpt_*}
+set report_columns 3
+set report_inset 6.0
+set report_column_pitch 3.0
+set report_root_master BUFx16f_ASAP7_75t_L
+set report_leaf_sinks 8
+set report_leaf_master BUFx12f_ASAP7_75t_L
+
+# The report root and the reserve's leaf are each fed from the hub by a
+# chain of feed_master buffers, one every feed_pitch um, and each chain is
+# padded or moved up the tree until its registers meet the mean arrival;
+# feed_skew (ps) is the limit for late ones.
+set feed_master BUFx12f_ASAP7_75t_L
+set feed_pitch 60.0
+set feed_skew 10.0
+
 # registers on port paths kept within this of the mean arrival, in ps,
 # against the sign-off's 5% of the period
 set port_register_skew 20.0
@@ -101,6 +124,8 @@ set bank_register_tail 10.0
 # The last hold repair times on the sign-off's extraction, and its margin
 # covers the new nets, which it sees only as estimates
 set eco_hold_margin 6
+# and legalizes its cells within this, in um
+set eco_max_displacement 10
 
 # routing and fill
 set routed_repair_rounds 3
