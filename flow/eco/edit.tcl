@@ -22,6 +22,7 @@ follow_edits
 # The edit moves rpt_ready and the report outputs onto new registers, so it
 # lets them go, and holds them again before its own repairs.
 unset_dont_touch [held_port_nets]
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 0] nets let go"
 
 # registers of the base by location, for clocks and scan
 set groups [scan_flops_by_clock]
@@ -143,8 +144,9 @@ report_port_paths "edited, the router's extraction"
 
 # the nets of ports under case analysis too
 repair_constant_nets
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1] nets held"
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_margin
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 repair_routed

@@ -31,24 +31,35 @@ report_timing_corners "edited, extracted as at sign-off"
 report_port_paths "edited, extracted as at sign-off"
 
 # slew and load limits on the extracted wires first
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 0] nets let go"
 repair_constant_nets
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1] nets held"
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -hold -hold_margin $eco_hold_floor
+repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_margin
+repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_floor
 
 # Case analysis holds scan_en in both modes, so the timer measures no slew
 # on the scan enable's nets, while the sign-off does. The report registers
 # joined the nearest flop's enable net, which then spread over 235 um and
 # reached 642 ps at SS. The case is lifted and the slew repaired on the
-# same parasitics, to 90% of the cells' limit.
+# same parasitics, to a share of the cells' limit.
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports $scan_enable_port]
 }
 set_mode func
 set cell_slew_limit 320
-set_max_transition [expr {0.9 * $cell_slew_limit}] [current_design]
+set_max_transition [expr {$final_slew_share * $cell_slew_limit}] [current_design]
+set places [cell_places]
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 0] nets let go"
 repair_design
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1] nets held"
+
+# That repair also mends setup in a mode that the lifted case makes miss,
+# and on the base it carried a cell 91 um down the spine; cells that it
+# moves farther than the limit go back, and all are legalized within it.
+puts "eco: [restore_places $places $eco_max_displacement] cells moved back"
+detailed_placement -max_displacement $eco_max_displacement
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"

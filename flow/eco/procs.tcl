@@ -547,7 +547,9 @@ proc reaches_output_port {net} {
 
 # A copied gate whose loads lie far apart, such as the core reset's
 # inverter, which the revision's cones read both at the north-west pins
-# and at the east pins, gets a copy at the far loads' centre for them
+# and at the east pins, gets a copy for each group of far loads, at the
+# group's centre. One copy for both groups had stood half way, in a channel
+# between banks, and the report stage's reset missed setup by 18.5 ps.
 proc split_far_loads {cells reach} {
   set block [ord::get_db_block]
   set copies 0
@@ -566,26 +568,48 @@ proc split_far_loads {cells reach} {
     if {![llength $far] || [llength [$net getBTerms]]} {
       continue
     }
-    set copy [odb::dbInst_create $block [$cell getMaster] [$cell getName]_far]
-    set copy_net [odb::dbNet_create $block [$net getName]_far]
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    # far loads within the reach of a group's first load share a copy
+    set groups {}
+    foreach iterm $far {
+      set point [iterm_location $iterm]
+      set index 0
+      foreach group $groups {
+        if {[distance [lindex $group 0] $point] <= [dbu $reach]} {
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $groups]} {
+        lappend groups [list $point $iterm]
+      } else {
+        lset groups $index [concat [lindex $groups $index] [list $iterm]]
       }
     }
-    [$copy getFirstOutput] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [iterm_location $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $copy_net
+    set suffix ""
+    foreach group $groups {
+      set loads [lrange $group 1 end]
+      set copy [odb::dbInst_create $block [$cell getMaster] [$cell getName]_far$suffix]
+      set copy_net [odb::dbNet_create $block [$net getName]_far$suffix]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$copy getFirstOutput] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [iterm_location $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      place_centred $copy [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      puts "eco: [$cell getName] copied as [$copy getName] for [llength $loads] loads over $reach um away"
+      incr copies
+      set suffix [expr {$suffix eq "" ? 1 : $suffix + 1}]
     }
-    place_centred $copy [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-    puts "eco: [$cell getName] copied for [llength $far] loads over $reach um away"
-    incr copies
   }
   return $copies
 }

@@ -28,11 +28,16 @@ set report_leaf_added_sinks 16
 # Cells of the base that the sweep never removes, however dead
 set kept_patterns {spare_* clock_* clkbuf_* scan_enable_tree_*}
 
-# repairs after the edit, in ps
+# repairs after the edit, in ps. Hold repair pads only the ends that miss
+# hold, and aims them eco_hold_margin past it: the base's own ends that
+# meet hold by less than the margin stay as the base left them, since
+# padding them all took 556 buffers, over 3% of the top's cells. The
+# routed repair keeps no hold margin of its own for the same reason.
 set eco_setup_margin 5
 set eco_hold_margin 6
+set hold_margin 0
 
 # Ends that the hold margin cannot reach without breaking setup get a
 # second pass at this smaller one. On the sign-off's extraction, rpt_ready
-# into rpt_valid leaves about 16 ps between setup at SS and hold at FF.
+# into rpt_valid leaves about 6 ps between setup at SS and hold at FF.
 set eco_hold_floor 2

@@ -297,6 +297,48 @@ proc restore_places {places limit} {
   return $moved
 }
 
+# Nets that carry ports under case analysis in both modes (the scan enable
+# and test mode) to their loads, through repeaters. A repeater that inverts
+# is an error: the trees are built of buffers, and a setup repair once put
+# a lone inverter into a branch of the scan enable's tree, which turned the
+# scan enable of bank 1 and three registers over in both modes.
+proc constant_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [lmap port $ports {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![is_repeater [$inst getMaster]]} {
+        continue
+      }
+      if {[string match "INV*" [[$inst getMaster] getName]]} {
+        error "constant tree: [$inst getName] inverts [$net getName]"
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Holds those nets against repair, or lets them go; returns their count
+proc hold_constant_trees {ports hold} {
+  set nets [constant_tree_nets $ports]
+  foreach net $nets {
+    $net setDoNotTouch $hold
+  }
+  return [llength $nets]
+}
+
 # Registers whose names match the pattern
 proc matching_registers {pattern} {
   set found {}

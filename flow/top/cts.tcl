@@ -211,6 +211,7 @@ report_timing_corners "tree, before repair"
 # of the usual repair.
 unset_dont_touch [get_nets scan_enable_tree_*]
 repair_constant_nets
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1] nets held"
 
 # repairs: setup at the slow corner, hold at the fast one
 repair_design

@@ -85,6 +85,10 @@ hold_trunk
 puts [format "trim: the top's registers at %.1f ps" [register_arrival_midway $core_clock]]
 report_bank_paths "after the trim"
 
+# setup at the slow corner that the routed repairs left, on the same
+# parasitics (a run with the feeds ended its routed repair at -14.1 ps)
+repair_timing -setup -setup_margin $eco_setup_margin
+
 # hold at the fast corner in both modes, with a margin for the new nets,
 # which are timed on estimates until they are routed
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -94,7 +98,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # holds scan_en and test_mode in both modes, which hides their slew from the
 # timer but not from the sign-off (test_mode's repeaters to the banks read
 # 361 ps at SS in gating-2's CI build), so it is lifted and the slew repaired
-# on the same parasitics, to 90% of the cells' limit.
+# on the same parasitics, to a share of the cells' limit.
 set places [cell_places]
 foreach mode {func shift} {
   set_mode $mode
@@ -102,8 +106,10 @@ foreach mode {func shift} {
 }
 set_mode func
 set cell_slew_limit 320
-set_max_transition [expr {0.9 * $cell_slew_limit}] [current_design]
+set_max_transition [expr {$final_slew_share * $cell_slew_limit}] [current_design]
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 0] nets let go"
 repair_design
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1] nets held"
 
 # That repair also mends setup in a mode that the lifted case makes miss,
 # and in doing so it carried an inverter on a functional path 91 um down

@@ -121,11 +121,17 @@ set hold_margin 5
 # flop, which their views give (route-2: 9.9 ps at SS), in ps
 set bank_register_tail 10.0
 
-# The last hold repair times on the sign-off's extraction, and its margin
-# covers the new nets, which it sees only as estimates
+# The last setup and hold repairs time on the sign-off's extraction, and
+# their margins cover the new nets, which they see only as estimates
 set eco_hold_margin 6
+set eco_setup_margin 5
 # and legalizes its cells within this, in um
 set eco_max_displacement 10
+
+# The last slew repair aims at this share of the cells' limit: its new nets
+# are estimates until routed, and at 90% one of them came out at 355 ps
+# against the sign-off's 320 ps once routed
+set final_slew_share 0.75
 
 # routing and fill
 set routed_repair_rounds 3
