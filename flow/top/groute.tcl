@@ -18,7 +18,15 @@ report_timing_corners "global route"
 
 # repairs on the routed estimates, rerouted where they touched
 global_route -start_incremental
+
+# The trees of the ports under case analysis are let go for the slew
+# repair, which buffers the scan enable's port net here, and held again
+# for the timing repairs (clock.tcl, constant_tree_nets). Held through
+# this repair too, that net stayed unbuffered and its first buffers read
+# 1.8 ns of slew at the sign-off.
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 0] nets let go"
 repair_design
+puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1] nets held"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
