@@ -16,7 +16,7 @@ check_env = OWN_CHECKS=$(OWN_CHECKS) \
 .PHONY: own-checks check-reset-x check-scan check-flat own-checks-broken
 
 # what make signoff runs after the sign-off of both levels
-PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken record-queue-broken check-latency check-latency-gates
+PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken record-queue-broken check-latency check-latency-gates equiv-top-final
 
 check-reset-x:
 	$(check_env) scripts/reset_x.sh
