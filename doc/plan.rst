@@ -475,6 +475,13 @@ enable is low (load port, coherent and noncoherent stages, peak detector,
 saturation flags), and the back end as a whole was not decided. The locked
 testbench of release 1.0, coverage and mutants carry the function.
 
+One RTL change followed the freeze, for a failing test: the record queue's
+assertion (push only while the head is free) stopped every gate-level run
+of the top in its first cycles, since the banks' reset registers at the top
+power up high there and the assertion saw the queue's power-up state. It is
+now armed from the bank's first reset on (record clean-2). The flag that
+arms it drives nothing else and synthesis drops it.
+
 Bank floorplan
 ~~~~~~~~~~~~~~
 
@@ -845,7 +852,12 @@ chain     level   clock     flops     content
 In shift mode both clocks run at 10 ns, so a load of the longest chain takes
 99 us. scan_en reaches the flops through a buffer tree of at most 24 loads a
 net, built after stitching. The clock gates' test enable is scan_en or
-test_mode, so both hold them open.
+test_mode, so both hold them open. Both are held by case analysis in both
+modes, so the timing repairs see no path through their trees; one such
+repair put a lone inverter into a branch of the scan enable's tree and
+turned bank 1's scan enable over (record gating-3). The trees are therefore
+let go only for the slew repairs and held against the timing repairs, and
+a stage that finds an inverter in them stops.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~

@@ -60,8 +60,21 @@ module acq_record_queue
   // The top serves every bank at least once in 8 cycles and the bank finishes
   // at most one record in a 24-cycle slot, so a push never meets a record that
   // still waits and one entry is enough. The assertion stops any simulation in
-  // which one does.
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> head_free)
+  // which one does, from the bank's first reset on: before it the queue holds
+  // whatever it powered up with, and in the top's gate-level runs the banks'
+  // reset registers power up high for the first cycles. reset_seen serves the
+  // assertion alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> head_free)
     else $error("acq_record_queue: record pushed while the head waits");
 
 endmodule
