@@ -333,6 +333,28 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 1,003 of 43,802 cells added or moved (2.29%)
+   * - gating-3
+     - top
+     - seven layout trials on the CI clone (report registers by their pins,
+       fed clock chains, held scan trees); the last: sign-off electrical,
+       slack, clocks pass
+     - +6.7 ps
+     - 0
+     - +2.7 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um
+   * - gating-3
+     - top-eco
+     - the ECO on trial 5's base; function groups on the locked bench:
+       mutants 24 of 30
+     - +5.5 ps
+     - 0
+     - +6.2 ps (FF)
+     - 0
+     - 0
+     - 910 of 41,437 cells added or moved (2.20%); rpt_ready +5.5 ps setup,
+       +9.6 ps hold
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -419,3 +441,10 @@ power goal at 224.5 mW with eight banks and its slack at +4.5 ps; its
 electrical group failed on the scan enable's tree, which the held port nets
 had left unbuffered, and the flow was changed for it.
 
+gating-3 tried seven changes to the top's layout flow and the revision's
+ECO on the CI clone of gating-2 (record gating-3). The report registers now
+stand by their pins on a tree of their own, the report tree and the
+reserve's leaf are fed from the hub by chains of buffers, the trees of the
+ports held by case analysis are held against timing repair, and the last
+stage repairs setup on the sign-off's extraction. The revision then meets
+rpt_ready with +5.5 ps setup and +9.6 ps hold at 441 ps.
