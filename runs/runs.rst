@@ -355,6 +355,33 @@ banks left out, unless a die is named.
      - 0
      - 910 of 41,437 cells added or moved (2.20%); rpt_ready +5.5 ps setup,
        +9.6 ps hold
+   * - clean-2
+     - bank
+     - make signoff from a fresh clone of d102601: SIGNOFF PASS, 27 checks
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, 39,334 cells, 26.683 mW
+   * - clean-2
+     - top
+     - the same run: SIGNOFF OPEN, 26 passed, open mutants and rtl (tool)
+     - +6.7 ps
+     - 0
+     - +2.7 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 42,293 cells, 224.962 mW with eight banks
+   * - clean-2
+     - top-eco
+     - the same run: SIGNOFF OPEN, 27 passed, open mutants and rtl (tool)
+     - +4.9 ps
+     - 0
+     - +1.0 ps (FF)
+     - 0
+     - 0
+     - 939 of 42,293 cells added or moved (2.22%), 225.401 mW
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -448,3 +475,11 @@ reserve's leaf are fed from the hub by chains of buffers, the trees of the
 ports held by case analysis are held against timing repair, and the last
 stage repairs setup on the sign-off's extraction. The revision then meets
 rpt_ready with +5.5 ps setup and +9.6 ps hold at 441 ps.
+
+clean-2 is one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone of commit d102601 (record clean-2), after a first run from 1990d9b
+was stopped on the top's gate-level runs, which the record queue's
+assertion stopped in their first cycles. It gave SIGNOFF PASS at acq_bank
+and SIGNOFF OPEN at acq_top and acq_top-eco, open only on the rows of
+signoff/pending, with both power goals met (26.7 mW a bank, 225.0 mW at the
+top) and every project check passing, and renewed runs/signoff.csv.

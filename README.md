@@ -7,36 +7,49 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top of release 1.1 after routing (run gating-2)](runs/gating-2-top.png)
+![acq_top of release 1.1 after routing (run clean-2)](runs/clean-2-top.png)
 
 ## Targets and results
 
-This branch holds release 1.1 while it is made: clock gating throughout,
-at both levels, for the specification's "full scan and clock gating
-throughout" and the power goals of 30.0 mW a bank and 260.0 mW at the
-top. It is not signed off yet. Release 1.0 is, and its results follow the
-table below.
+This branch holds release 1.1: clock gating throughout, at both levels,
+for the specification's "full scan and clock gating throughout" and the
+power goals of 30.0 mW a bank and 260.0 mW at the top. One
+`make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+d102601 with an empty `build/` (run clean-2, 1 h 38 min) built both
+levels and the later revision to GDS and signed them off: SIGNOFF PASS at
+acq_bank (27 checks), SIGNOFF OPEN at acq_top (26 passed) and
+SIGNOFF OPEN at acq_top-eco (27 passed), with both power goals met and every project check
+passing, the gating measure among them. What stays open is in
+`signoff/pending`: the locked bench of release 1.0 catches 24 of 30
+mutants at the top and in the revision, under the 85% bar, and the
+sign-off's rtl check cannot build its own model of release 1.1's RTL
+(a tool limit; the routed proofs stand in). Release 1.1 is therefore not
+made: `signoff run --release` admits no open item. Release 1.0 is made,
+and its results follow the table below.
 
-| target | limit | release 1.0 | release 1.1 so far |
+| target | limit | release 1.0 | release 1.1 (run clean-2) |
 |---|---|---|---|
-| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.7 mW, 224.5 mW (the top's own 11.1 mW) |
+| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW (the top's own 11.5 mW); revision 225.40 mW |
 | clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates); gating measure passes at both levels |
 | memory clocks | gated by each macro's enable | every edge | gated; the six memories take 3.1 mW a bank (24.6 mW before) |
-| memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps |
-| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps | bank +20.8 ps, top +4.5 ps |
-| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps | bank +6.1 ps, top +8.8 ps |
-| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps (sign-off), the top's registers 21.1 ps (clock report, SS) | bank 18.0 ps, top 48.4 ps (sign-off); the top's registers 39.2 ps, banks' clock pins included 42.0 ps (clock report, SS) |
-| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 435.0 ps (sign-off); 491.4 ps at the top's latest register (clock report) |
-| engine spread, flat, SS | 120 ps across the engine, 60 ps in a bank | 71.9 ps, 47.5 ps | 77.1 ps, 57.3 ps (make check-flat); flat setup +4.2 ps, hold +5.9 ps |
+| memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps (run gating-2; the bank is unchanged since) |
+| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps; flat +5.9 ps, revision +4.3 ps |
+| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps; flat +1.3 ps, revision +4.1 ps |
+| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup at SS, +1.0 ps hold at FF |
+| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps (sign-off); engine spread 79.2 ps, 57.3 ps within each bank (make check-flat, SS) |
+| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps (sign-off); 491.0 ps at the top's latest register (clock report, SS) |
+| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps |
 | static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% |
-| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,897 = 327,409 synthesized; 44,532 placed at the top |
+| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) |
+| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized; 42,293 placed at the top |
 
-The bank's figures are those of its whole sign-off (run gating-2): every
-check passes but the record check, whose figures in `runs/signoff.csv` are
-still release 1.0's. The top's are from the sign-off's power, slack,
-clocks and ir groups on the same build, and the flow's clock report; its
-whole sign-off, the later revision on the new base and the release are
-still to be run (`signoff/pending` and Open below).
+The figures are the sign-off's in run clean-2 (`runs/clean-2.rst`), or the
+project check or flow report that the row names. The layout flow that made
+them was settled in record gating-3: the report registers stand by their
+east pins on a clock tree of their own, fed from the hub by a chain of
+buffers, as is the reserve's leaf, so that the later revision meets
+rpt_ready again. The IR and power figures rest on macro views that are
+typical only, and are estimates. `runs/runs.rst` has every run.
 
 ### Release 1.0
 
@@ -99,7 +112,7 @@ estimates. `runs/runs.rst` has every run.
 | release | commit | what it is |
 |---|---|---|
 | 1.0 | 02f6c59 (design), landed as d8ca91a | both revisions signed off with `signoff run --release` (run release-1); misses clock gating throughout (run power-1) |
-| 1.1 | not made yet | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top |
+| 1.1 | not made; signed off with open items from commit d102601 (run clean-2) | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top; `signoff run --release` admits no open item, and two stand (Open) |
 
 A release is rebuilt from its commit in a fresh clone with an empty
 `build/`, with the same commands as the current design:
@@ -170,35 +183,41 @@ gating-1).
 
 ## Open
 
-Release 1.1 is not made. What stands, each with its figure:
+Release 1.1 is not made. What stands, each with its figure (run clean-2
+unless named):
 
-- The top's whole sign-off has not been run on release 1.1. Its power,
-  slack, clocks and ir groups pass on the gating-2 build. Its electrical
-  group failed there on the scan enable's and test mode's trees, which the
-  flow now repairs; on the CI clone rebuilt with the repair it passes 13 of
-  13 (run gating-2).
-- The later revision does not yet meet its timing on the gated base
-  (record gating-2). Its ECO adds or moves 2.29% of the top's cells, but
-  rpt_ready misses its 441 ps budget by 29.9 ps (flow, on the sign-off's
-  extraction), against +4.3 ps in release 1.0: the free leaves by the east
-  pins, the base report registers', arrive 8 to 9 ps late, and hold from
-  the port then takes about 120 ps of padding. Its routed netlist is
-  proved equal to the patched RTL; its sign-off was not run.
-- At the top, the locked bench of release 1.0 catches 24 of 30 mutants of
-  the draw of release 1.1's RTL, under the 85% bar (`signoff/pending`); two
-  of the survivors drop a clock gate's reset term, which no bench run can
-  see, since every such register loads again before it is read.
-- The record check compares the figures with `runs/signoff.csv`, which
-  holds release 1.0's until one clean `make signoff SIGNOFF_FLAGS=--record`
-  renews it; until then it fails on power and wire length.
-- The bench's 12 runs take 49 s (bank) and 54 s (top) in the sign-off's
-  Verilator build, over the 40 s that keeps gate-level and mutant runs
-  short (release 1.0's top: 30 s). Verilator warns of 39 arrays now written
-  from several gated blocks, and the gates add clock domains; which of the
-  two costs the time was not measured.
+- At the top and in the later revision the locked bench of release 1.0
+  catches 24 of 30 mutants of the draw of release 1.1's RTL, under the 85%
+  bar (`signoff/pending`). Two survivors drop or invert a clock gate's
+  reset term in the bank, which no bench run can see, since every such
+  register loads again before it is read; one inverts an address bit of
+  the context memory, a consistent reordering of its words; three (coherent
+  dump start, last beat of a context load, saturation flag clear) are not
+  traced. The bench may not change in this release, so no better test was
+  added.
+- The sign-off's rtl check cannot build its own model of release 1.1's RTL
+  at the top and in the revision: its reader keeps the three arrays that
+  are written one entry under each entry's clock gate as memory cells, which
+  it then refuses, and its second reader stops at a package import. The row
+  in `signoff/pending` starts with `tool:`. The project's routed proofs
+  stand in: `make equiv-top-final` and `make equiv-eco-final` (eqcheck, the
+  routed netlist against the RTL with scan_en at 0) pass, and `make signoff`
+  runs both.
+- `signoff run --release` was not run on release 1.1; with the two open
+  items it cannot pass at the top or in the revision. `make handoff` and
+  doc/integration.rst were not renewed for release 1.1.
+- Thin margins: hold at FF is +2.7 ps at the top (+1.3 ps in flat timing,
+  at a report output) and the top's setup +6.7 ps, on rpt_ready into the
+  base's rpt_valid register; the bank's static drop is 0.47% of 0.5%; the
+  spread within a bank is 57.3 ps of 60 ps, with the memories' clock pins
+  about 40 ps ahead of their registers.
 - Release 1.1's RTL is not proved equal to release 1.0's: gates open during
   a reset let registers with no reset value load there, and the record
   queue's spare entry is gone (doc/plan.rst, RTL freeze).
+- The CI clone of gating-2 measured the bench at 49 s (bank) and 54 s (top)
+  in the sign-off's Verilator build, over the 40 s guidance; clean-2
+  measured 31.6 s and 28.8 s on the same RTL. The difference was not
+  traced.
 
 Release 1.0 misses one target of the specification that the sign-off
 does not judge: clock gating throughout. Its top has no clock gate, and
