@@ -84,7 +84,9 @@ What the trials settled
 Trial 7
 -------
 
-Trial 7 is the flow of commit 1990d9b. On the CI clone its base top ends
+Trial 7 is the flow of commit 1990d9b but for one line: in the trial the
+trees were held after the tree stage's slew repair, where the commit holds
+them right after their own repair, one step earlier. On the CI clone its base top ends
 the last stage at setup +8.2 ps and hold +2.7 ps on the sign-off's
 extraction, and the sign-off's groups pass: electrical 13 of 13, slack 48
 of 48 (setup +6.7 ps, hold +2.7 ps), clocks 16 of 16. The same flow built
