@@ -75,13 +75,13 @@ pin of the register nearest the mean arrival at all three corners at once:
 The sign-off picks the reference pin in each corner's session, so its pin
 may differ from the one in the hand-off file. Both stand near the mean, and
 the sign-off holds every port register within 5% of the period (33.9 ps) of
-it (12.4 ps in route-2).
+it (16.6 ps in clean-2).
 
 Each written file is read again in a fresh session that never sources the
 sign-off's procedure, and the check fails if the file reads any other file,
 if the timer writes it back differently, or if any port's setup or hold
 slack differs from the slack under the project's constraints. In run
-clean-1 the bank's files passed (func 558 lines and 352 port delays, shift
+clean-2 the bank's files passed (func 558 lines and 352 port delays, shift
 552 and 352, the slacks of all 181 ports alike) and so did the base top's
 (func 878 lines and 546 port delays, shift 858 and 548, the slacks of all
 280 ports alike), each read with the sign-off's own extraction. The check
@@ -135,27 +135,29 @@ it. The Liberty views carry it in each arc.
 ==========================================  ==============  ==============  ==============
 core_clk, from the pin                      base, SS        base, FF        later, SS
 ==========================================  ==============  ==============  ==============
-mean arrival at the port registers          430.1 ps        269.3 ps        431.1 ps
-insertion to registers and bank pins        367.1 to        246.6 to        367.1 to
-                                            476.2 ps        325.9 ps        480.6 ps
-skew over the top's registers alone         21.1 ps         18.7 ps         23.1 ps
-spread across the engine, no derates        71.9 ps         53.8 ps         74.4 ps
-spread within each bank, no derates         47.5 ps                         47.5 ps
+mean arrival at the port registers          429.5 ps        274.8 ps        429.6 ps
+insertion to registers and bank pins        367.0 to        241.4 to        367.1 to
+                                            491.0 ps        337.2 ps        491.1 ps
+skew over the top's registers alone         46.3 ps         56.0 ps         59.1 ps
+spread across the engine, no derates        79.2 ps         65.1 ps         79.3 ps
+spread within each bank, no derates         57.3 ps         50.2 ps         57.3 ps
 ==========================================  ==============  ==============  ==============
 
-The mean arrival at the port registers is the sign-off's (clean-1, and
-clean-1's run of the later revision). Insertion and the top's own skew come
+The mean arrival at the port registers is the sign-off's (clean-2, and
+clean-2's run of the later revision). Insertion and the top's own skew come
 from the flow's clock report of each routed top (``make clock-top``,
 ``make clock-eco``), with the banks at their views. The spreads are the
 flat check's (``make check-flat``, ``make check-flat-eco``), over every
 register and memory clock pin of the engine at SS, without the 5% derates,
 which the slack checks already carry, and the same within each bank; the FF
-spread is reported beside it and not judged.
+spread is reported beside it and not judged. Within a bank the memories'
+clock pins stand about 40 ps ahead of their registers, since each memory's
+clock gate hangs from the tree for the memory's hold (release 1.1).
 
 The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
-across the engine. hclk reaches its 470 registers in 98.6 to 123.3 ps at SS
-and 58.2 to 76.0 ps at FF in both revisions (clock reports), and its port
-registers at a mean of 110.4 ps at SS and 66.6 ps at FF (clean-1 sign-off).
+across the engine. hclk reaches its 470 registers in 117.5 to 147.6 ps at SS
+and 69.4 to 89.9 ps at FF in both revisions (clock reports), and its port
+registers at a mean of 132.0 ps at SS and 80.5 ps at FF (clean-2 sign-off).
 The later revision adds no clock cell: its 138 new registers are new sinks
 of existing leaves.
 
@@ -209,18 +211,19 @@ inside the block, so the chip must deliver the supply at the bumps:
 ===========  =======  ========  ==============================  =======
 part         share    at 0.70   measured, both revisions        run
 ===========  =======  ========  ==============================  =======
-top          2.5%     17.5 mV   VDD 0.74%, VSS 1.05%            clean-1
-bank         0.5%     3.5 mV    0.21% on each rail              clean-1
-sum          3.0%     21.0 mV   VDD 0.95%, VSS 1.26%            clean-1
+top          2.5%     17.5 mV   VDD 0.40%, VSS 0.57%            clean-2
+bank         0.5%     3.5 mV    VDD 0.42%, VSS 0.47%            clean-2
+sum          3.0%     21.0 mV   VDD 0.82%, VSS 1.04%            clean-2
 ===========  =======  ========  ==============================  =======
 
 The sign-off's static analysis feeds the top at the bumps' points and draws
 each bank's current at its supply pins. The worst VDD drop stands in
 g_bank[1] and the worst VSS drop in g_bank[2], both at the banks' centres.
 The grid is derived in the Choiseul-ACQ plan, section Power grid and IR
-drop. The block takes 426.8 mW at the typical corner on the workload
-(427.4 mW in the later revision), of which each bank takes 49.1 mW
-(clean-1).
+drop. The block takes 224.96 mW at the typical corner on the workload
+(225.40 mW in the later revision), of which each bank takes 26.68 mW and
+the top's own cells 11.5 mW (clean-2). Release 1.0 took 426.8 mW, 49.1 mW
+a bank: release 1.1 gates the registers' and the memories' clocks.
 
 Typical-only memories
 ---------------------
@@ -268,12 +271,15 @@ the searches.
 Sign-off state
 --------------
 
-Run clean-1, one ``make -j2 signoff`` from a fresh clone with an empty
-build folder, gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco, and
-every project check passed on the same databases. The README keeps the
-table of targets against results for both revisions, and runs/clean-1.rst
-and runs/eco-3.rst the records. Release 1.0 is made: ``signoff run
---release`` gave SIGNOFF PASS at acq_bank, acq_top and acq_top-eco on
-clean-1's build (runs/release-1.rst), and the sign-off results in the
-hand-off views are those release runs'. The release note is
-doc/release-1.0.rst.
+Run clean-2, one ``make -j2 signoff`` from a fresh clone of release 1.1's
+design with an empty build folder, gave SIGNOFF PASS at acq_bank and
+SIGNOFF OPEN at acq_top and acq_top-eco, open only on the rows of
+signoff/pending: the locked bench of release 1.0 catches 24 of 30 mutants
+at the top and in the revision, and the sign-off's rtl check cannot build
+its own model of the RTL, where the routed proofs stand in. Every project
+check passed on the same databases. The README keeps the table of targets
+against results, and runs/clean-2.rst the record. Release 1.1 is not made,
+since ``signoff run --release`` admits no open item; the hand-off views of
+this document are clean-2's build (``make handoff`` in its checkout), and
+their sign-off results are clean-2's. Release 1.0 is made from run clean-1
+(runs/release-1.rst, doc/release-1.0.rst).

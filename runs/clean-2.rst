@@ -134,5 +134,8 @@ What was not run
 * ``signoff run --release`` was not run. At the top and in the revision
   it cannot pass while signoff/pending holds rows, and the mutants row
   stands as long as the bench is locked; release 1.1 is not made.
-* ``make handoff`` was not run on this build.
+* ``make handoff`` is not part of ``make signoff``; it ran in the same
+  checkout once the run had ended, and the written constraints of each
+  level, mode and revision read back alike with every port's slacks
+  (bank 558 and 552 lines, top 878 and 858, the same counts as clean-1).
 * The lock check was not applicable inside the clone, as above.

@@ -204,8 +204,9 @@ unless named):
   routed netlist against the RTL with scan_en at 0) pass, and `make signoff`
   runs both.
 - `signoff run --release` was not run on release 1.1; with the two open
-  items it cannot pass at the top or in the revision. `make handoff` and
-  doc/integration.rst were not renewed for release 1.1.
+  items it cannot pass at the top or in the revision. `make handoff` ran
+  on clean-2's build and passed for both revisions, and doc/integration.rst
+  gives clean-2's power, clock and drop figures.
 - Thin margins: hold at FF is +2.7 ps at the top (+1.3 ps in flat timing,
   at a report output) and the top's setup +6.7 ps, on rpt_ready into the
   base's rpt_valid register; the bank's static drop is 0.47% of 0.5%; the
