@@ -203,8 +203,10 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
      - rpt_valid and every register that rpt_ready reaches stay on the free
        clock, and the report output registers are the free leaf by the east
        pins that the revision's report registers join.
-     - rpt_ready's slack at 441 ps in the later revision's sign-off; the
-       gating measure's list of free groups
+     - rpt_ready's slack at 441 ps in the later revision's sign-off (run
+       clean-2: +4.9 ps setup, +1.0 ps hold, with the report registers by
+       their pins on a fed tree of their own, record gating-3); the gating
+       measure's list of free groups
    * - P3
      - The plan's counts of the top's gated groups summed to 8,587 of
        10,602 registers, part of the top is on hclk, and its goals were
