@@ -1,5 +1,5 @@
 gating-3: the report registers by their pins, fed clock chains, and the later revision's timing
-=============================================================================================
+===============================================================================================
 
 gating-3 is a series of layout trials of the top on the CI clone of record
 gating-2 (same netlists, same bank), each a change to the top's flow or the
