@@ -1,6 +1,4 @@
-// Reset synchronizer: asserts at once, releases on the clock.
-// Two plain flops follow the asynchronous pair, because the pair's output
-// can fall anywhere in the cycle and it feeds synchronous resets only.
+// Reset synchronizer: rst_n falls at the second clk edge after the pin falls, and rises at the fourth after it rises
 module acq_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
@@ -18,6 +16,8 @@ module acq_reset_sync (
     end
   end
 
+  // The pair's output can fall anywhere in the cycle, and it feeds
+  // synchronous resets only, so we retime it with two plain flops.
   always_ff @(posedge clk) begin
     retime_pipe <= {retime_pipe[0], release_pipe[1]};
   end

@@ -2,8 +2,9 @@
 // Entries are kept in a register array in the write domain, and each half sees
 // the other's Gray-coded pointer through two-flop synchronizers. The read half
 // presents the head entry from its own output register. Each half has a reset
-// synchronizer fed by both reset pins and works only while it and the other
-// half have both left reset.
+// synchronizer fed by both reset pins, works only while both halves have left
+// reset, and in a cycle in which its own reset is asserted reports neither
+// room nor data and moves no pointer.
 module acq_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 4,
@@ -69,6 +70,7 @@ module acq_async_fifo #(
 
   logic push;
   logic stored;
+  logic read_holding;
   logic load;
   logic data_clk;
 
@@ -103,7 +105,8 @@ module acq_async_fifo #(
   );
 
   // write pointer and storage
-  assign write_ready = write_active & (write_pointer_gray != (read_pointer_gray_sync ^ FULL_MASK));
+  // write_active is a register and clears one edge late
+  assign write_ready = write_active & write_local_rst_n & (write_pointer_gray != (read_pointer_gray_sync ^ FULL_MASK));
   assign push = write_valid & write_ready;
   assign write_pointer_next = write_pointer + 1'b1;
 
@@ -179,7 +182,7 @@ module acq_async_fifo #(
   end
 
   // read pointer and output register
-  assign stored = read_active & (read_pointer_gray != write_pointer_gray_sync);
+  assign stored = read_active & read_local_rst_n & (read_pointer_gray != write_pointer_gray_sync);
   assign load = stored & (!read_valid | read_ready);
   assign read_pointer_next = read_pointer + 1'b1;
 
@@ -195,11 +198,13 @@ module acq_async_fifo #(
 
   always_ff @(posedge read_clk) begin
     if (!read_local_rst_n) begin
-      read_valid <= 1'b0;
+      read_holding <= 1'b0;
     end else begin
-      read_valid <= load | (read_valid & !read_ready & read_active);
+      read_holding <= load | (read_holding & !read_ready & read_active);
     end
   end
+
+  assign read_valid = read_holding & read_local_rst_n;
 
   acq_clock_gate u_data_gate (
     .clk         (read_clk),
