@@ -81,9 +81,12 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
      - high
      - Each queue half has an asynchronous-assert synchronizer fed by both
        reset pins and leaves reset only after the other half. A read that
-       waits for its reply when the core resets ends with ERROR.
+       waits for its reply when the core resets ends with ERROR. This holds
+       while hclk runs at 280 MHz or faster from the fall of core_rst_n until
+       the queues have returned, since the core half's settle time of 16
+       cycles must cover three hclk cycles.
      - core_reset (pulses of 1, 3 and 10 core cycles with commands and a read
-       in flight)
+       in flight, hclk at 400 MHz)
    * - L4
      - The first AHB transfer after hresetn rises meets a slave still in reset
        and completes OKAY with no effect.

@@ -258,8 +258,11 @@ Resets
 =============  ==========================================================================
 pin            what the chip must provide
 =============  ==========================================================================
-core_rst_n     asserted low at any time and for any width. It is synchronized inside,
-               and the core leaves reset 4 core_clk cycles after it rises.
+core_rst_n     asserted low at any time and for any width, with hclk at 280 MHz or
+               faster from its fall until the queues between the domains have
+               returned after its rise, while at other times hclk may run slower
+               than 400 MHz, or stop while the bus is idle. It is synchronized
+               inside, and the core leaves reset 4 core_clk cycles after it rises.
 hresetn        asserted low, released on a rising edge of hclk, as AMBA requires. It is
                timed as an input of the hclk domain.
 =============  ==========================================================================

@@ -75,9 +75,13 @@ rpt_valid and rpt_data leave from registers. A report is taken in a cycle in
 which rpt_valid and rpt_ready are both 1. The data registers load only while
 rpt_valid is 0, so rpt_valid is 0 for at least one cycle after each report is
 taken. rpt_data holds its value while rpt_valid is 1. No report is lost or
-repeated whatever rpt_ready does. The report queue holds four reports. When it
-is full, finished reports wait in the merge and their searches' restarts wait
-with them, while the banks never wait.
+repeated whatever rpt_ready does. The report queue holds four reports behind
+the one in its output registers (rpt_valid and rpt_data), and the later
+revision's port registers hold one more. When the queue is full, finished
+reports wait in the merge and their searches' restarts wait with them, while
+the banks never wait. With rpt_ready held at 0, a repeating one-frame search
+therefore runs six rounds in the base (one report at the port, four queued
+and one waiting in the merge) and seven in the later revision.
 
 rpt_valid falls within 3 cycles of core_rst_n falling, stays 0 during the core
 reset and in the cycle after it ends, and a report not taken before it falls
@@ -101,8 +105,9 @@ bits       field
 3          repeat: the search is a repeating one
 2          noncoherent saturation in the peak's context during the dwell
 1          coherent saturation in the peak's context during the dwell
-0          overrun: a segment was dropped between the dwell's first frame and
-           its last
+0          overrun: a segment was dropped whose number lies between those of
+           the dwell's first and last frames (a segment dropped while the last
+           frame plays does not count)
 =========  =====================================================================
 
 The peak is the largest noncoherent sum over every lane of every context of the
@@ -121,22 +126,22 @@ a command queue of eight entries to the core domain. A read goes through the
 same queue and waits for the core's reply, so it sees every earlier write
 applied. Commands are applied in the order they are taken.
 
-=============================================  ===================================
-case                                           response
-=============================================  ===================================
-write, queue has room                          OKAY, no wait state
-write, queue full                              wait states until there is room,
-                                               then OKAY
-read                                           wait states until the reply, OKAY
-hsize not word, or haddr[1:0] not 0            two-cycle ERROR, no effect
-offset not in the map                          two-cycle ERROR, no effect
-core in reset, as the slave sees it            two-cycle ERROR, no effect
-command or reply queue still in reset          wait states until it leaves reset
-read waiting when the core is reset            two-cycle ERROR
-write waiting for room when the core is reset  wait states until the queues
-                                               return, then OKAY, and the write
-                                               is applied after the reset
-=============================================  ===================================
+===================================================================  ===================================
+case                                                                 response
+===================================================================  ===================================
+write, queue has room                                                OKAY, no wait state
+write, queue full                                                    wait states until there is room,
+                                                                     then OKAY
+read                                                                 wait states until the reply, OKAY
+hsize not word, or haddr[1:0] not 0                                  two-cycle ERROR, no effect
+offset not in the map                                                two-cycle ERROR, no effect
+core in reset, as the slave sees it                                  two-cycle ERROR, no effect
+command or reply queue still in reset                                wait states until it leaves reset
+read waiting when the core is reset                                  two-cycle ERROR
+write waiting for room when the core is reset, as the slave sees it  wait states until the queues
+                                                                     return, then OKAY, and the write
+                                                                     is applied after the reset
+===================================================================  ===================================
 
 An ERROR response is hresp 1 with hreadyout 0 for one cycle, then hresp 1 with
 hreadyout 1. hrdata is 0 except in the data phase of an OKAY read.
@@ -157,14 +162,16 @@ offset           name         access  content
                                       modulo 2^32 like the report's epoch
 0x00C            COMMAND      W       bits 4:0 search, bits 9:8 operation
                                       (1 start, 2 stop, while 0 and 3 set the
-                                      command error flag)
+                                      command error flag), other bits ignored
 0x040 to 0x05C   CTX_A[0:7]   R/W     staging for context word A, bits
                                       32i+31:32i in CTX_A[i]
 0x060 to 0x07C   CTX_B[0:7]   R/W     staging for context word B
-0x080            CTX_LOAD     W       bits 4:0 slot, bits 10:8 bank: writes both
-                                      staged words to that context
+0x080            CTX_LOAD     W       bits 4:0 slot, bits 10:8 bank, other bits
+                                      ignored: writes both staged words to that
+                                      context
 0x0C0 to 0x0CC   CODE[0:3]    R/W     staging for a 128-chip code word
-0x0D0            CODE_LOAD    W       bits 7:0 word address, bits 10:8 bank
+0x0D0            CODE_LOAD    W       bits 7:0 word address, bits 10:8 bank,
+                                      other bits ignored
 0x100 + 4n       SEARCH[n]    R/W     set-up of search n (n = 0 to 31)
 0x180 + 4n       STATE[n]     R       state of search n
 ===============  ===========  ======  ============================================
@@ -193,7 +200,8 @@ bits   field
 1:0    0 idle, 1 running, 2 waiting: a repeating search between the end of a
        dwell and the start of its next round
 3:2    start generation
-4      start pending
+4      start pending: a start has been applied and has not yet taken effect,
+       also a start that restarts a running search (a stop clears it)
 =====  ==========================================================================
 
 Context words
@@ -236,10 +244,14 @@ Each bank holds eight 4,092-chip memory codes, slot p in word addresses 32p to
 32p+31. Chip c of slot p is bit c mod 128 of word 32p + c/128. A chip value 1
 is a replica value of -1. CODE_LOAD writes the staged 128 bits to one word of
 one bank's code memory. Code loads are not checked against running contexts.
-An E1-C context reads at most one code word in a slot, and a load write takes
-a cycle with no read, so in the slot of the write a context may see the old
-word or the new one, and from the next slot on it sees the new one. Software
-should stop the searches that use a code slot before it loads that slot.
+An E1-C context reads the code memory only for the first half of a chip, at
+most once in a slot, and a load write takes a cycle with no read. A chip that
+enters the window in the slot of the write may come from the old word or the
+new one, and a chip that enters from the next slot on comes from the new
+word. The second half of a chip always repeats its first half, inverted by the
+subcarrier, so a chip that entered before the load keeps the old value in both
+halves (see Code and window in the Choiseul-ACQ plan). Software should stop
+the searches that use a code slot before it loads that slot.
 
 Commands
 ~~~~~~~~
@@ -252,7 +264,12 @@ command                   effect
 ========================  ==================================================
 start n                   the search's members start together at the next
                           latch, with the start generation incremented, and
-                          a running search is restarted
+                          a running search is restarted. The generation
+                          counts once, when the start takes effect, and
+                          until then STATE shows the old one with bit 4
+                          set. Two starts before one latch count once, and
+                          a start then a stop before one latch leave the
+                          generation unchanged.
 stop n                    the members stop at the next latch, and no report
                           is made for the dwell under way
 SEARCH[n] write           taken only while the search is idle (STATE 0) with
@@ -273,18 +290,26 @@ Starts and stops are latched once per frame, in the cycle in which the segment
 that starts the frame completes, 20 cycles before the frame's first cycle at the
 banks (the cycle of smp_start at the bank ports), and apply from that frame. A
 start or stop applied in the latch cycle or earlier takes effect at that latch,
-and one applied later waits for the next latch. While the engine is idle, a
-start or stop takes effect as soon as it is applied. The engine is idle from 96
-cycles after a frame ends, when every write-back and record of that frame is
-done, until a segment starts a frame. The slot control of every slot of a frame
+and one applied later waits for the next latch. A start or stop that waits for
+the next latch takes effect when the engine goes idle, if that comes first.
+While the engine is idle, a start or stop takes effect as soon as it is
+applied. The engine is idle from 96 cycles after a frame ends, when every
+write-back and record of that frame is done, until a segment starts a frame.
+For example, with one segment every 1,200 cycles, a stop applied 300 cycles
+after a latch takes effect when the engine goes idle, about 700 cycles after
+that latch and 500 before the next. The slot control of every slot of a frame
 is read from the search table after that frame's latch, so a start or stop
 reaches every member in every bank in the same frame.
 
 A start of a search that is not running, and whose last report has not yet
 entered the report queue, stays pending (STATE bit 4) until the report has
-entered it, and then takes the next latch. A start of a running search
-restarts it at the next latch, and the dwell under way is not reported. A dwell is complete at the latch that follows its last
-frame, so a start or stop latched there or later leaves its report to come.
+entered it, and then takes the next latch. A start of a repeating search that
+waits for its report joins the search's next round, which starts with one new
+generation, and bit 4 stays set until that round starts. A start of a running
+search restarts it at the next latch, and the dwell under way is not reported.
+A dwell is complete when its search leaves STATE 1 (see Searches), at the
+latch that follows its last frame at the latest, so a start or stop that takes
+effect then or later leaves its report to come.
 
 A context load changes the context's membership when it is taken. A load with
 the member bit 0 takes the context out of its search, and every later start
@@ -303,10 +328,17 @@ which sends the report once every member's record is in. A repeating search
 then waits (STATE 2) and restarts with a new epoch and start generation at the
 first latch after its report has entered the report queue. It never restarts
 by itself at the latch that follows its dwell's last frame, so at least one
-frame lies between two rounds. For example, a dwell whose last frame has epoch 24m starts
-its next round at epoch 24(m+2) at the earliest. A search that does not repeat
-becomes idle when its dwell ends. A member keeps its NCO and window advancing
-in every frame from its start to its stop, also while its search waits.
+frame lies between two rounds. For example, a dwell whose last frame has epoch
+24m starts its next round at epoch 24(m+2) at the earliest. A search that does
+not repeat becomes idle when its dwell ends. A member keeps its NCO and window
+advancing in every frame from its start to its stop, also while its search
+waits.
+
+A search leaves STATE 1 when its report leaves the merge for the report queue,
+at the latch that follows its last frame, or when the engine goes idle,
+whichever comes first. A search whose members sit in early slots therefore
+reads idle (or waiting) within its last frame, and set-up writes, context
+loads and starts then go by that state, as for a search that is not running.
 
 Resets
 ------
@@ -338,19 +370,35 @@ rpt_valid                   0 within 3 cycles               0 until a cycle afte
 AHB slave                   after 2 hclk cycles             after 4 hclk cycles
 ==========================  ==============================  ==============================
 
-Because of the slave's lag, a write taken in the first two hclk cycles after
-core_rst_n falls can complete OKAY and be lost with the queue. A read taken
-then ends with ERROR. ERROR starts with the first transfer taken once the slave
-sees the reset. A write that waits for room in its data phase when the core
-resets is posted once the queues return, and is applied to the core after its
-reset.
+Because of the slave's lag, a write whose data phase ends at the first or
+second hclk edge after core_rst_n falls can complete OKAY and be lost with the
+queue, whether it waited for room or not. A read taken at either edge ends
+with ERROR. ERROR starts with the first transfer taken once the slave sees the
+reset. A write still in its data phase when the slave sees the reset, one
+taken at the second edge included, waits until the queues return and is
+applied to the core after its reset.
 
 hresetn is the slave's synchronous reset, and a transfer in the first hclk
 cycle after hresetn rises is taken. Either pin resets both halves of both
-queues for any pulse width. Each half leaves reset only after the other half
-has left it, and a transfer that needs a queue still in reset waits. At the
-nominal clocks the queues return about 10 hclk cycles after the later of the
-two pins rises.
+queues for any pulse width, as long as hclk runs at 280 MHz or faster from the
+fall of core_rst_n until the queues have returned after its rise, and at other
+times hclk may run slower than 400 MHz, or stop while the bus is idle. Each
+half leaves reset only after the other half has left it, and a transfer that
+needs a queue still in reset waits. At the nominal clocks the queues return
+about 10 hclk cycles after the later of the two pins rises.
+
+The hclk condition comes from the queues' settle times. After its reset, each
+queue half counts a fixed number of its own cycles before it clears its
+pointer and goes on, and that count must cover three cycles of the other
+clock, so that the other half has taken the reset first. The core half counts
+16 cycles (10.8 ns), which covers three hclk cycles down to 277 MHz, rounded
+to 280 MHz above, and the hclk half counts 2 cycles, which covers three core
+cycles down to a core_clk of 600 MHz. With hclk slower, or stopped, during a short core_rst_n pulse, the
+core half clears its pointer and goes on while the hclk half still holds its
+old one. The core then takes the command queue's old entries again, and from
+then on each read returns the reply of another read, with no ERROR. For
+example, with hclk at 6 ns and a core_rst_n pulse of 678 ps, a read of ID can
+return 0x00000003 and a later read of SAMPLES the ID.
 
 After a core reset every search is idle with its set-up at 0, no context is a
 member of any search, and the staging registers read 0, so software loads

@@ -32,7 +32,9 @@ Datapath arithmetic
 -------------------
 
 This section defines what a context computes in one frame. The reference model
-follows it to the bit. All values are two's complement unless called unsigned.
+follows it to the bit, except in the two E1-C cases that Code and window
+names, where the model takes both halves of a chip from the code memory as
+h(p) states. All values are two's complement unless called unsigned.
 
 Carrier wipe-off
 ~~~~~~~~~~~~~~~~
@@ -77,6 +79,16 @@ moves to k + 1, and bit 0 takes the new half-chip h(p):
 The XOR is the E1-C BOC(1,1) subcarrier: each chip goes out as +c, -c. The code
 rate is below 2^32 / 12, so the window shifts at most twice in a slot and at
 most one new chip enters.
+
+For E1-C the window builds the subcarrier from its own bit 0. Only a move to
+an even position reads the code memory, and a move to an odd position takes
+the inverse of window bit 0, so both halves of a chip come from one read and
+every replica chip is a proper +c, -c pair. This is h(p) while the window
+holds the replica and the code stays. It differs in two cases. A code word
+loaded under a running search reaches only the chips that enter after the
+load, and the odd half of a chip that entered before it is the inverse of the
+old chip. A loaded window whose bit 0 is not chip(p / 2) at an even position p
+is followed by the inverse of that bit.
 
 For the Gold codes, generators 1 and 2 hold the state of the chip at p / 2.
 When p moves to an even value the chip changes: at p = 0 the generators load
@@ -162,8 +174,9 @@ clears the best record and loads the count with the number of members. A record
 whose start generation is not the search's current one is discarded. When the
 count reaches zero the report is queued (the interface specification gives its
 format).
-The overrun flag is set by any dropped segment between the dwell's first frame
-and its last.
+The overrun flag is set by a dropped segment whose number lies between those of
+the dwell's first and last frames, and not by one dropped while the last frame
+plays.
 
 Scaling
 ~~~~~~~
