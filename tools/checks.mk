@@ -16,7 +16,7 @@ check_env = OWN_CHECKS=$(OWN_CHECKS) \
 .PHONY: own-checks check-reset-x check-scan check-flat own-checks-broken
 
 # what make signoff runs after the sign-off of both levels
-PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken record-queue-broken check-latency check-latency-gates equiv-top-final
+PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken record-queue-broken queue-reset-broken check-latency check-latency-gates equiv-top-final
 
 check-reset-x:
 	$(check_env) scripts/reset_x.sh
@@ -255,3 +255,25 @@ record-queue-broken:
 	  fi; \
 	done; \
 	exit $$status
+
+# The bench's queue_reset run on the RTL with the queue from before its reset
+# gating (tests/cases/queue_reset) must end with BENCH FAIL, the first fault
+# being a write that waited through a core reset and completed OKAY at the
+# third hclk edge after core_rst_n fell.
+QUEUE_RESET_OUT := $(OWN_CHECKS)/queue_reset
+QUEUE_RESET_FILES = $(subst rtl/top/acq_async_fifo.sv,tests/cases/queue_reset/acq_async_fifo_unmended.sv,$(TOP_FILES)) \
+  $(wildcard models/*.sv) $(call bench_files,acq_top)
+
+.PHONY: queue-reset-broken
+
+queue-reset-broken:
+	@mkdir -p $(QUEUE_RESET_OUT); result=0; \
+	$(call simulate,$(QUEUE_RESET_OUT)/unmended.log,$(QUEUE_RESET_FILES),+test=queue_reset) || result=$$?; \
+	{ grep '^BENCH' $(QUEUE_RESET_OUT)/unmended.log || true; } | sed 's/^/    /'; \
+	if [ $$result -eq 0 ] && grep -q '^BENCH FAIL [0-9]* faults, the first: .* write waiting at core reset [0-9]* ended OKAY at hclk edge 3 after core_rst_n fell' \
+	  $(QUEUE_RESET_OUT)/unmended.log; then \
+	  echo "PASS the queue_reset run rejects the unmended queue"; \
+	else \
+	  echo "FAIL the queue_reset run on the unmended queue ended with status $$result (see $(QUEUE_RESET_OUT)/unmended.log)"; \
+	  exit 1; \
+	fi
