@@ -29,7 +29,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=idle",
-      "+test=workload"
+      "+test=workload",
+      "+test=queue_reset"
     ]
   },
   "spec": "doc/plan.rst",
