@@ -247,7 +247,11 @@ proc ungated_leaves {flops} {
   foreach flop $flops {
     set net [[$flop findITerm CLK] getNet]
     set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]] || [behind_clock_gate $net]} {
+    set driver_name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+    if {![string match "clkbuf_*" $driver_name] && ![string match "clock_report_leaf_*" $driver_name]} {
+      continue
+    }
+    if {[behind_clock_gate $net]} {
       continue
     }
     if {![dict exists $leaves [$net getName]]} {

@@ -396,6 +396,50 @@ proc hold_report_registers {pattern columns inset pitch} {
   return $placed
 }
 
+# The report registers' leaves hang from their root directly, each on a
+# run of registers along the edge, with no level of the tree builder's
+# between them: those lightly loaded buffers scaled less between the
+# corners than the gated registers' trees. Returns the leaves.
+proc build_report_leaves {root master_name size} {
+  set block [ord::get_db_block]
+  set root_net [[$root findITerm Y] getNet]
+  set entries {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lassign [inst_center [$iterm getInst]] x y
+      lappend entries [list $y $x $iterm]
+    }
+  }
+  set entries [lsort -integer -index 0 $entries]
+  set count [llength $entries]
+  set groups [expr {int(ceil($count / double($size)))}]
+  set leaves {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * $count / $groups}]
+    set last [expr {($group + 1) * $count / $groups - 1}]
+    set members [lrange $entries $first $last]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+      set sum_y [expr {$sum_y + [lindex $entry 0]}]
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    }
+    set name clock_report_leaf_$group
+    set leaf [trunk_buffer $name $master_name [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $net
+    foreach entry $members {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
 # Register clock pins below a buffer, through the tree it drives
 proc registers_below {buffer} {
   set pins {}

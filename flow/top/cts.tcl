@@ -124,7 +124,7 @@ set report_flops [matching_registers $report_registers]
 set report_root [trunk_buffer clock_report_root $report_root_master {*}[centroid $report_flops]]
 set report_net [odb::dbNet_create $block clock_report]
 [$report_root findITerm Y] connect $report_net
-set report_feed [feed_chain $register_net $report_root $feed_master $feed_pitch clock_report_feed]
+set report_feed [feed_chain $register_net $report_root $feed_master $report_feed_pitch clock_report_feed]
 set feed_names [lmap cell [concat $reserve_feed $report_feed] {$cell getName}]
 puts "feeds: [expr {[llength $reserve_feed] - 1}] buffers to the reserve's leaf, [expr {[llength $report_feed] - 1}] to the report root"
 
@@ -170,8 +170,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "trees: [llength $gated_nets] gated nets"
-build_clock_trees clock_report $report_leaf_master $tree_masters {} \
-  [list -sink_clustering_size $report_leaf_sinks -sink_clustering_buffer $report_leaf_master]
+puts "report: [llength [build_report_leaves $report_root $report_leaf_master $report_leaf_sinks]] leaves on the root"
 build_clock_trees $gated_nets $hub_master $tree_masters {}
 build_clock_trees [list clock_registers clock_reserve $fabric_clock] $hub_master $tree_masters \
   [list [[lindex $reserve_feed 0] getName] [[lindex $report_feed 0] getName]]

@@ -104,6 +104,13 @@ set feed_master BUFx12f_ASAP7_75t_L
 set feed_pitch 60.0
 set feed_skew 10.0
 
+# The report chain's buffers stand closer. At 60 um, about 10 ps of each
+# stage was wire delay, which hardly scales between the corners, so the
+# report registers came ahead of the reference register at SS and after it
+# at FF, and the later revision's rpt_ready had no window between setup
+# and hold. Each wire's delay falls with the square of its length.
+set report_feed_pitch 30.0
+
 # registers on port paths kept within this of the mean arrival, in ps,
 # against the sign-off's 5% of the period
 set port_register_skew 20.0
