@@ -29,8 +29,7 @@
       "+test=core_reset +sample_latency=5",
       "+test=ahb_reset +sample_latency=5",
       "+test=idle +sample_latency=5",
-      "+test=workload +sample_latency=5",
-      "+test=queue_reset +sample_latency=5"
+      "+test=workload +sample_latency=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,8 +29,7 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=idle",
-      "+test=workload",
-      "+test=queue_reset"
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
