@@ -426,7 +426,7 @@ proc build_report_leaves {root master_name size} {
     }
     set name clock_report_leaf_$group
     set leaf [trunk_buffer $name $master_name [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$leaf findITerm A] connect $root_net
     [$leaf findITerm Y] connect $net
