@@ -382,6 +382,51 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 939 of 42,293 cells added or moved (2.22%), 225.401 mW
+   * - queue-1
+     - top
+     - layout trials on the queues' reset gating, to the routed and filled top
+     - +5.4 ps
+     - 0
+     - +4.6 ps (FF)
+     - 0
+     - 0
+     - trial 3: report leaves on their root, report chain every 30 um
+   * - queue-1
+     - top-eco
+     - the revision's ECO on each trial's base, sign-off slack group
+     - +4.2 ps
+     - 0
+     - +3.8 ps (FF)
+     - 0
+     - 0
+     - trial 1 missed hold by 2.9 ps on rpt_ready
+   * - clean-3
+     - bank
+     - make signoff from a fresh clone of 1e8d60e: SIGNOFF PASS, 27 checks
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, 39,334 cells, 26.683 mW
+   * - clean-3
+     - top
+     - the same run: SIGNOFF OPEN, 26 passed, open mutants and rtl (tool)
+     - +5.5 ps
+     - 0
+     - +4.5 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 41,702 cells, 225.639 mW with eight banks
+   * - clean-3
+     - top-eco
+     - the same run: SIGNOFF OPEN, 27 passed, open mutants and rtl (tool); make check-flat-eco fails (hold -1.2 ps)
+     - +6.4 ps
+     - 0
+     - +0.9 ps (FF)
+     - 0
+     - 0
+     - 1,090 of 41,702 cells added or moved (2.61%), 226.092 mW
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -483,3 +528,17 @@ assertion stopped in their first cycles. It gave SIGNOFF PASS at acq_bank
 and SIGNOFF OPEN at acq_top and acq_top-eco, open only on the rows of
 signoff/pending, with both power goals met (26.7 mW a bank, 225.0 mW at the
 top) and every project check passing, and renewed runs/signoff.csv.
+
+queue-1 is the queues' reset gating (a write that waits for room through a
+core reset is no longer lost) and three layout trials of the top and the
+later revision on the new netlist (record queue-1). On the committed flow
+the revision missed hold on rpt_ready by 2.9 ps; with the report leaves on
+their root and the report chain's buffers every 30 um it met it with +4.2
+ps of setup and +3.8 ps of hold.
+
+clean-3 is one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone of commit 1e8d60e (record clean-3), after a first run from 34fca23
+failed the top's sign-off on a thirteenth bench run and on report leaf nets
+named like their buffers. It gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN
+at acq_top and acq_top-eco, open only on the rows of signoff/pending, and
+renewed runs/signoff.csv.

@@ -17,32 +17,32 @@ acq_bank,wire_length_um,278271
 acq_top,bench_hypotheses,12288
 acq_top,bench_workload_end_ns,16852
 acq_top,bench_workload_start_ns,11076
-acq_top,cell_area_um2,8175.46
+acq_top,cell_area_um2,8170.12
 acq_top,core_area_um2,200439
 acq_top,die_area_um2,201466
 acq_top,excepted_endpoints,468
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.002655
+acq_top,hold_slack_ns,0.004545
 acq_top,max_delays_ns,5.034
 acq_top,period_ns,0.678
-acq_top,power_mw,224.962
-acq_top,setup_slack_ns,0.006742
-acq_top,synth_cells,32825
+acq_top,power_mw,225.639
+acq_top,setup_slack_ns,0.005478
+acq_top,synth_cells,32937
 acq_top,timed_endpoints,50916
-acq_top,wire_length_um,659324
+acq_top,wire_length_um,662796
 acq_top-eco,bench_hypotheses,12288
 acq_top-eco,bench_workload_end_ns,16854
 acq_top-eco,bench_workload_start_ns,11076
-acq_top-eco,cell_area_um2,8268.84
+acq_top-eco,cell_area_um2,8257.54
 acq_top-eco,core_area_um2,200439
 acq_top-eco,die_area_um2,201466
 acq_top-eco,excepted_endpoints,468
 acq_top-eco,exceptions,16
-acq_top-eco,hold_slack_ns,0.000968
+acq_top-eco,hold_slack_ns,0.000874
 acq_top-eco,max_delays_ns,5.034
 acq_top-eco,period_ns,0.678
-acq_top-eco,power_mw,225.401
-acq_top-eco,setup_slack_ns,0.004892
-acq_top-eco,synth_cells,33228
+acq_top-eco,power_mw,226.092
+acq_top-eco,setup_slack_ns,0.006413
+acq_top-eco,synth_cells,33256
 acq_top-eco,timed_endpoints,51452
-acq_top-eco,wire_length_um,664454
+acq_top-eco,wire_length_um,668178
