@@ -207,8 +207,9 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
        clock, and the report output registers are the free leaf by the east
        pins that the revision's report registers join.
      - rpt_ready's slack at 441 ps in the later revision's sign-off (run
-       clean-2: +4.9 ps setup, +1.0 ps hold, with the report registers by
-       their pins on a fed tree of their own, record gating-3); the gating
+       clean-3: +6.9 ps setup, +0.9 ps hold, with the report registers by
+       their pins, their leaves on a root of their own fed by a chain of
+       buffers every 30 um, records gating-3 and queue-1); the gating
        measure's list of free groups
    * - P3
      - The plan's counts of the top's gated groups summed to 8,587 of

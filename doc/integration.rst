@@ -75,13 +75,13 @@ pin of the register nearest the mean arrival at all three corners at once:
 The sign-off picks the reference pin in each corner's session, so its pin
 may differ from the one in the hand-off file. Both stand near the mean, and
 the sign-off holds every port register within 5% of the period (33.9 ps) of
-it (16.6 ps in clean-2).
+it (13.1 ps in clean-3).
 
 Each written file is read again in a fresh session that never sources the
 sign-off's procedure, and the check fails if the file reads any other file,
 if the timer writes it back differently, or if any port's setup or hold
 slack differs from the slack under the project's constraints. In run
-clean-2 the bank's files passed (func 558 lines and 352 port delays, shift
+clean-3 the bank's files passed (func 558 lines and 352 port delays, shift
 552 and 352, the slacks of all 181 ports alike) and so did the base top's
 (func 878 lines and 546 port delays, shift 858 and 548, the slacks of all
 280 ports alike), each read with the sign-off's own extraction. The check
@@ -135,16 +135,16 @@ it. The Liberty views carry it in each arc.
 ==========================================  ==============  ==============  ==============
 core_clk, from the pin                      base, SS        base, FF        later, SS
 ==========================================  ==============  ==============  ==============
-mean arrival at the port registers          429.5 ps        274.8 ps        429.6 ps
-insertion to registers and bank pins        367.0 to        241.4 to        367.1 to
-                                            491.0 ps        337.2 ps        491.1 ps
-skew over the top's registers alone         46.3 ps         56.0 ps         59.1 ps
-spread across the engine, no derates        79.2 ps         65.1 ps         79.3 ps
+mean arrival at the port registers          447.4 ps        282.8 ps        447.5 ps
+insertion to registers and bank pins        374.6 to        248.6 to        374.7 to
+                                            507.1 ps        340.7 ps        507.1 ps
+skew over the top's registers alone         44.4 ps         45.6 ps         49.1 ps
+spread across the engine, no derates        86.6 ps         66.3 ps         86.6 ps
 spread within each bank, no derates         57.3 ps         50.2 ps         57.3 ps
 ==========================================  ==============  ==============  ==============
 
-The mean arrival at the port registers is the sign-off's (clean-2, and
-clean-2's run of the later revision). Insertion and the top's own skew come
+The mean arrival at the port registers is the sign-off's (clean-3, and
+clean-3's run of the later revision). Insertion and the top's own skew come
 from the flow's clock report of each routed top (``make clock-top``,
 ``make clock-eco``), with the banks at their views. The spreads are the
 flat check's (``make check-flat``, ``make check-flat-eco``), over every
@@ -155,9 +155,9 @@ clock pins stand about 40 ps ahead of their registers, since each memory's
 clock gate hangs from the tree for the memory's hold (release 1.1).
 
 The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
-across the engine. hclk reaches its 470 registers in 117.5 to 147.6 ps at SS
-and 69.4 to 89.9 ps at FF in both revisions (clock reports), and its port
-registers at a mean of 132.0 ps at SS and 80.5 ps at FF (clean-2 sign-off).
+across the engine. hclk reaches its 470 registers in 114.6 to 144.2 ps at SS
+and 69.0 to 89.1 ps at FF in the base (clock report), and its port
+registers at a mean of 130.1 ps at SS and 79.7 ps at FF (clean-3 sign-off).
 The later revision adds no clock cell: its 138 new registers are new sinks
 of existing leaves.
 
@@ -211,18 +211,18 @@ inside the block, so the chip must deliver the supply at the bumps:
 ===========  =======  ========  ==============================  =======
 part         share    at 0.70   measured, both revisions        run
 ===========  =======  ========  ==============================  =======
-top          2.5%     17.5 mV   VDD 0.40%, VSS 0.57%            clean-2
-bank         0.5%     3.5 mV    VDD 0.42%, VSS 0.47%            clean-2
-sum          3.0%     21.0 mV   VDD 0.82%, VSS 1.04%            clean-2
+top          2.5%     17.5 mV   VDD 0.42%, VSS 0.57%            clean-3
+bank         0.5%     3.5 mV    VDD 0.42%, VSS 0.47%            clean-3
+sum          3.0%     21.0 mV   VDD 0.84%, VSS 1.04%            clean-3
 ===========  =======  ========  ==============================  =======
 
 The sign-off's static analysis feeds the top at the bumps' points and draws
-each bank's current at its supply pins. The worst VDD drop stands in
-g_bank[1] and the worst VSS drop in g_bank[2], both at the banks' centres.
+each bank's current at its supply pins. In clean-3 the worst VDD drop
+stands by the west edge of g_bank[1] and the worst VSS drop in g_bank[2].
 The grid is derived in the Choiseul-ACQ plan, section Power grid and IR
-drop. The block takes 224.96 mW at the typical corner on the workload
-(225.40 mW in the later revision), of which each bank takes 26.68 mW and
-the top's own cells 11.5 mW (clean-2). Release 1.0 took 426.8 mW, 49.1 mW
+drop. The block takes 225.64 mW at the typical corner on the workload
+(226.09 mW in the later revision), of which each bank takes 26.68 mW and
+the top's own cells 12.2 mW (clean-3). Release 1.0 took 426.8 mW, 49.1 mW
 a bank: release 1.1 gates the registers' and the memories' clocks.
 
 Typical-only memories
@@ -274,15 +274,18 @@ the searches.
 Sign-off state
 --------------
 
-Run clean-2, one ``make -j2 signoff`` from a fresh clone of release 1.1's
-design with an empty build folder, gave SIGNOFF PASS at acq_bank and
-SIGNOFF OPEN at acq_top and acq_top-eco, open only on the rows of
-signoff/pending: the locked bench of release 1.0 catches 24 of 30 mutants
-at the top and in the revision, and the sign-off's rtl check cannot build
-its own model of the RTL, where the routed proofs stand in. Every project
-check passed on the same databases. The README keeps the table of targets
-against results, and runs/clean-2.rst the record. Release 1.1 is not made,
-since ``signoff run --release`` admits no open item; the hand-off views of
-this document are clean-2's build (``make handoff`` in its checkout), and
-their sign-off results are clean-2's. Release 1.0 is made from run clean-1
-(runs/release-1.rst, doc/release-1.0.rst).
+Run clean-3, one ``make -j2 signoff`` from a fresh clone of this design
+with an empty build folder, gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN
+at acq_top and acq_top-eco, open only on the rows of signoff/pending: the
+bench catches 24 of 30 mutants at the top and in the revision, and the
+sign-off's rtl check cannot build its own model of the RTL, where the
+routed proofs stand in. Every project check of the base passed on the same
+databases. In the later revision the flat timing check misses hold at FF by
+1.2 ps at rpt_data[92], against a reference register that stands 59 ps
+later at FF than the sign-off's, whose slack group passes. The README keeps
+the table of targets against results, and runs/clean-3.rst the record. No
+release is made from this design, since ``signoff run --release`` admits
+no open item; the hand-off views of this document are clean-3's build
+(``make handoff`` in its checkout), and their sign-off results are
+clean-3's. Release 1.0 is made from run clean-1 (runs/release-1.rst,
+doc/release-1.0.rst).

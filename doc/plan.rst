@@ -756,20 +756,29 @@ every change of gate along a chain needs hold padding in shift.
 Two groups of free registers stand far from the hub: the report output
 registers, which stand in columns by their pins at the spine's east end,
 and the spare flops of the north-west reserve. Each gets a root of its own
-there, fed from the hub by a chain of buffers, one every 60 um (west along
-the spine and north up the west column for the reserve), and each chain is
-padded, or moved up the tree, until its registers meet the mean arrival at
-SS. The report registers' leaves are built with at most 8 registers on a
-BUFx12f each, so that the later revision's report registers join them
-within the clock slew limit. The chains are there because the corners
-scale wire and cells differently. The port budgets count from the register
-nearest the mean at every corner, which on the gated top sits behind a
-gate at the end of a tree of cells. Hung from the tree builder's long
-wires east, the later revision's rpt_valid register came 23 ps before
-that register at SS and 80 ps after it at FF in record gating-2, and
-rpt_ready then needed hold padding at FF that setup at SS could not pay
-(-29.9 ps). The reserve's leaf, once hung by one long wire, came 337 ps
-after the hub at FF in a trial of record gating-3.
+there, fed from the hub by a chain of buffers (west along the spine and
+north up the west column for the reserve, one every 60 um), and each chain
+is padded, or moved up the tree, until its registers meet the mean arrival
+at SS. The report chain has a BUFx12f every 30 um, and the report
+registers' 17 leaves hang from their root directly, each a BUFx12f on a run
+of at most 8 registers of the columns, so that the later revision's report
+registers join them within the clock slew limit.
+
+The chains and the report leaves are there because the corners scale wire
+and cells differently. The port budgets count from the register nearest
+the mean at every corner, which on the gated top sits behind a gate at the
+end of a tree of loaded cells, about 1.8 times slower at SS than at FF.
+Long wires and lightly loaded buffers scale less, so a register at the end
+of them comes ahead of the reference at SS and after it at FF, and the
+later revision's rpt_ready, with 237 ps between its budget and the period,
+then needs hold padding at FF that setup at SS cannot pay. Hung from the
+tree builder's long wires east, its rpt_valid register came 23 ps before
+the reference at SS and 80 ps after it at FF (record gating-2, -29.9 ps).
+With a chain every 60 um and the tree builder's three levels of leaves
+below the report root, it came 52 ps ahead at SS and 51 ps after at FF,
+derates included, and hold missed by 2.9 ps (record queue-1). The reserve's
+leaf, once hung by one long wire, came 337 ps after the hub at FF in a
+trial of record gating-3.
 
 The placement's estimate of that balance is not good enough. In route-2 the
 extracted tree over the spine came out about 20 ps faster than estimated,

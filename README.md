@@ -7,49 +7,53 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top of release 1.1 after routing (run clean-2)](runs/clean-2-top.png)
+![acq_top after routing (run clean-3)](runs/clean-3-top.png)
 
 ## Targets and results
 
-This branch holds release 1.1: clock gating throughout, at both levels,
-for the specification's "full scan and clock gating throughout" and the
-power goals of 30.0 mW a bank and 260.0 mW at the top. One
+This branch holds release 1.1's design with the two-clock queues mended: a
+queue half reports no room or data, and moves no pointer, while its own
+reset is asserted, so a write that waits for room when the core resets is
+applied after the reset, as the interface specification says. The
+testbench's core_reset run goes on with the queue_reset run's resets, which
+fail on the queue from before the change. One
 `make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-d102601 with an empty `build/` (run clean-2, 1 h 38 min) built both
-levels and the later revision to GDS and signed them off: SIGNOFF PASS at
-acq_bank (27 checks), SIGNOFF OPEN at acq_top (26 passed) and
-SIGNOFF OPEN at acq_top-eco (27 passed), with both power goals met and every project check
-passing, the gating measure among them. What stays open is in
-`signoff/pending`: the locked bench of release 1.0 catches 24 of 30
-mutants at the top and in the revision, under the 85% bar, and the
-sign-off's rtl check cannot build its own model of release 1.1's RTL
-(a tool limit; the routed proofs stand in). Release 1.1 is therefore not
-made: `signoff run --release` admits no open item. Release 1.0 is made,
-and its results follow the table below.
+1e8d60e with an empty `build/` (run clean-3, 1 h 42 min) built both levels and
+the later revision to GDS and signed them off: SIGNOFF PASS at acq_bank
+(27 checks), SIGNOFF OPEN at acq_top (26 passed) and SIGNOFF OPEN at
+acq_top-eco (27 passed), with both power goals met and every project check
+of the base passing. One of the revision's own checks fails: in flat timing
+rpt_data[92] misses hold at FF by 1.2 ps (Open). What stays open in
+`signoff/pending` is that the bench catches 24 of 30 mutants at the top and in the revision, under the 85% bar, and the
+sign-off's rtl check cannot build its own model of the RTL (a tool limit;
+the routed proofs stand in). No release is made from this branch, since
+`signoff run --release` admits no open item. Release 1.0 is made, and its
+results follow the table below.
 
-| target | limit | release 1.0 | release 1.1 (run clean-2) |
-|---|---|---|---|
-| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW (the top's own 11.5 mW); revision 225.40 mW |
-| clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates); gating measure passes at both levels |
-| memory clocks | gated by each macro's enable | every edge | gated; the six memories take 3.1 mW a bank (24.6 mW before) |
-| memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps (run gating-2; the bank is unchanged since) |
-| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps; flat +5.9 ps, revision +4.3 ps |
-| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps; flat +1.3 ps, revision +4.1 ps |
-| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup at SS, +1.0 ps hold at FF |
-| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps (sign-off); engine spread 79.2 ps, 57.3 ps within each bank (make check-flat, SS) |
-| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps (sign-off); 491.0 ps at the top's latest register (clock report, SS) |
-| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps |
-| static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% |
-| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) |
-| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized; 42,293 placed at the top |
+| target | limit | release 1.0 | release 1.1 (run clean-2) | this branch (run clean-3) |
+|---|---|---|---|---|
+| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW; revision 225.40 mW | 26.683 mW, 225.64 mW (the top's own 12.2 mW); revision 226.09 mW |
+| clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates) | the same; gating measure passes at both levels |
+| memory clocks | gated by each macro's enable | every edge | gated; the six memories take 3.1 mW a bank (24.6 mW before) | the same bank |
+| memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps (run gating-2) | the same bank |
+| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps | bank +20.8 ps, top +5.5 ps, revision +6.4 ps; flat +5.4 ps, revision +6.3 ps |
+| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps | bank +6.1 ps, top +4.5 ps, revision +0.9 ps; flat +1.9 ps, revision -1.2 ps |
+| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup, +1.0 ps hold | +6.9 ps setup at SS, +0.9 ps hold at FF |
+| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps; engine spread 79.2 ps, 57.3 ps within each bank | bank 18.0 ps, top 45.6 ps (sign-off); engine spread 86.6 ps, 57.3 ps within each bank (make check-flat, SS) |
+| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps | bank 180.1 ps, top 447.4 ps (sign-off); 507.1 ps at the engine's latest clock pin (make check-flat, SS) |
+| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps | bank 38.8 ps, top 31.5 ps |
+| static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% | 0.47%, 0.57% |
+| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) | 1,090 of 41,702 (2.61%) |
+| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized | 8 x 36,814 + 32,937 = 327,449 synthesized; 41,702 placed at the top |
 
-The figures are the sign-off's in run clean-2 (`runs/clean-2.rst`), or the
-project check or flow report that the row names. The layout flow that made
-them was settled in record gating-3: the report registers stand by their
-east pins on a clock tree of their own, fed from the hub by a chain of
-buffers, as is the reserve's leaf, so that the later revision meets
-rpt_ready again. The IR and power figures rest on macro views that are
-typical only, and are estimates. `runs/runs.rst` has every run.
+The figures are the sign-off's in run clean-3 (`runs/clean-3.rst`), or
+the project check that the row names. The bank's RTL and flow did not
+change, and its figures equal release 1.1's. At the top the report
+registers' leaves now hang from their root directly and the chain that
+feeds them has a buffer every 30 um (record queue-1), so that the later
+revision meets rpt_ready again on the new netlist. The IR and power figures
+rest on macro views that are typical only, and are estimates.
+`runs/runs.rst` has every run.
 
 ### Release 1.0
 
@@ -113,6 +117,7 @@ estimates. `runs/runs.rst` has every run.
 |---|---|---|
 | 1.0 | 02f6c59 (design), landed as d8ca91a | both revisions signed off with `signoff run --release` (run release-1); misses clock gating throughout (run power-1) |
 | 1.1 | not made; signed off with open items from commit d102601 (run clean-2) | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top; `signoff run --release` admits no open item, and two stand (Open) |
+| none | this branch, signed off with the same open items from commit 1e8d60e (run clean-3) | release 1.1's design with the queues' reset gating and the interface documents completed; not released for the same reason |
 
 A release is rebuilt from its commit in a fresh clone with an empty
 `build/`, with the same commands as the current design:
@@ -151,8 +156,9 @@ written under `build/`.
 | `make gating-broken` | the gating measure on small hand-written netlists (`tests/cases/gating`): it must reject a free byte without a reason together with a stale reason, a clock through logic, behavioural code and a missing record, and pass a level whose free groups all have reasons |
 | `make check-tools` | checks that the four installed tools are on the path and start; `make ci` runs it first |
 | `make record-queue-broken` | the record queue's own bench in the simulator and in Verilator: its assertion must stay quiet while records are taken and stop the run when a record is pushed while the head waits |
+| `make queue-reset-broken` | the bench's queue_reset run on the RTL with the queue from before its reset gating (`tests/cases/queue_reset`): it must fail on a write that waited through a core reset and completed OKAY at the third hclk edge after core_rst_n fell |
 | `make check-latency`, `make check-latency-gates` | the sample latency from the pins to each bank's segment buffer, on the RTL in the simulator and in Verilator, then on the routed netlists of the bank and the top |
-| `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`) |
+| `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`, `queue_reset`) |
 | `make early` | the sign-off command's early checks on the placed designs |
 | `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the clock gating and the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
 | `make signoff` | rebuilds both levels and the later revision and runs the sign-off command on each, whole: the bank first (beside the top's layout with `make -j2`), then the top (beside the revision's ECO), then the revision; then the project's checks on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
@@ -168,7 +174,8 @@ results, the sample latency, the record queue's assertion and the clock
 gating measure (`scripts/gating_report.py`). Each has a target that shows
 it failing on a broken input (`make own-checks-broken`, `make gate-broken`,
 `make gate-checks-broken`, `make equiv-final-broken`, `make latency-broken`,
-`make gating-broken`, `make record-queue-broken`). The clock report's
+`make gating-broken`, `make record-queue-broken`,
+`make queue-reset-broken`). The clock report's
 memory lead check was seen failing on the first gated bank (record
 gating-1).
 
@@ -183,35 +190,64 @@ gating-1).
 
 ## Open
 
-Release 1.1 is not made. What stands, each with its figure (run clean-2
-unless named):
+Neither release 1.1 nor this branch is released. What stands, each with
+its figure (run clean-3 unless named):
 
-- At the top and in the later revision the locked bench of release 1.0
-  catches 24 of 30 mutants of the draw of release 1.1's RTL, under the 85%
-  bar (`signoff/pending`). Two survivors drop or invert a clock gate's
-  reset term in the bank, which no bench run can see, since every such
-  register loads again before it is read; one inverts an address bit of
-  the context memory, a consistent reordering of its words; three (coherent
-  dump start, last beat of a context load, saturation flag clear) are not
-  traced. The bench may not change in this release, so no better test was
-  added.
-- The sign-off's rtl check cannot build its own model of release 1.1's RTL
-  at the top and in the revision: its reader keeps the three arrays that
-  are written one entry under each entry's clock gate as memory cells, which
-  it then refuses, and its second reader stops at a package import. The row
-  in `signoff/pending` starts with `tool:`. The project's routed proofs
-  stand in: `make equiv-top-final` and `make equiv-eco-final` (eqcheck, the
-  routed netlist against the RTL with scan_en at 0) pass, and `make signoff`
-  runs both.
-- `signoff run --release` was not run on release 1.1; with the two open
-  items it cannot pass at the top or in the revision. `make handoff` ran
-  on clean-2's build and passed for both revisions, and doc/integration.rst
-  gives clean-2's power, clock and drop figures.
-- Thin margins: hold at FF is +2.7 ps at the top (+1.3 ps in flat timing,
-  at a report output) and the top's setup +6.7 ps, on rpt_ready into the
-  base's rpt_valid register; the bank's static drop is 0.47% of 0.5%; the
-  spread within a bank is 57.3 ps of 60 ps, with the memories' clock pins
-  about 40 ps ahead of their registers.
+- At the top and in the later revision the bench catches 24 of 30 mutants,
+  under the 85% bar (`signoff/pending`). Two survivors drop or invert a
+  clock gate's reset term in the bank, which no bench run can see, since
+  every such register loads again before it is read; one inverts an
+  address bit of the context memory, a consistent reordering of its words;
+  three (coherent dump start, last beat of a context load, saturation flag
+  clear) are not traced. The bench stayed release 1.0's through release
+  1.1, the queue_reset resets added since catch none of the six, and no
+  test for them has been added.
+- The sign-off's rtl check cannot build its own model of the RTL at the top
+  and in the revision: its reader keeps the three arrays that are written
+  one entry under each entry's clock gate as memory cells, which it then
+  refuses, and its second reader stops at a package import. The row in
+  `signoff/pending` starts with `tool:`; it failed the same way again with
+  the sign-off's version 1.6d. The project's routed proofs stand in:
+  `make equiv-top-final` and `make equiv-eco-final` (eqcheck, the routed
+  netlist against the RTL with scan_en at 0) pass, and `make signoff` runs
+  both.
+- `signoff run --release` was not run; with the two open items it cannot
+  pass at the top or in the revision.
+- The revision's flat timing (`make check-flat-eco`) misses hold at FF by
+  1.2 ps at rpt_data[92], from its report data register. The flat check
+  counts the output budgets from a register near the mean of the whole
+  engine, a bank register 59 ps after the sign-off's reference at FF, and
+  the report registers' clock now comes earlier at FF than in clean-2
+  (+4.1 ps there). The sign-off's slack group passes (+0.9 ps), and `make
+  signoff` stops on this check, so the revision's sample latency, clock
+  report and picture ran after it by hand (runs/clean-3.rst).
+- Thin margins: the top's setup is +5.5 ps, on paths from the command
+  queue's output registers into the scheduler's column_search registers,
+  which carry hold padding because their capture clock comes about 47 ps
+  ahead at SS; hold at FF is +1.9 ps in flat timing, at a report output;
+  the later revision's rpt_ready has +6.9 ps of setup and +0.9 ps of
+  hold; the bank's static drop is 0.47% of 0.5%; the spread within a bank
+  is 57.3 ps of 60 ps, with the memories' clock pins about 40 ps ahead of
+  their registers.
+- A core reset of any width needs hclk at 280 MHz or faster from the fall
+  of core_rst_n until the queues return (doc/interface.rst, Resets). With
+  hclk slower or stopped during a short core_rst_n pulse the queues' halves
+  lose step, and later reads return the replies of other reads, with no
+  ERROR. No testbench run covers a slow or stopped hclk.
+- The reference model takes both halves of an E1-C chip from the code
+  memory, where the design repeats the first half inverted, so the two
+  differ for a code word loaded under a running E1-C search and for a
+  loaded window whose bit 0 is not the chip at an even position (plan,
+  Code and window). The bench's reports match the model, so no bench run
+  checks the design's rule in these two cases.
+- The queue_reset resets aim at the command queue's write half. They find
+  the queue's room from the context loads' completions, not from the bus,
+  so a reset's phase against the room is predicted, and a write's OKAY is
+  held only to come after the fourth hclk edge following the rise, which
+  is earlier than the queues return (the read-back catches a lost write
+  either way). A COMMAND write is checked through the command error flag,
+  not through STATE. The read half's gating and the hresetn side have no
+  run aimed at them.
 - Release 1.1's RTL is not proved equal to release 1.0's: gates open during
   a reset let registers with no reset value load there, and the record
   queue's spare entry is gone (doc/plan.rst, RTL freeze).
