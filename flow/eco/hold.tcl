@@ -38,6 +38,22 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_margin
 repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_floor
 
+# The project's flat timing of the revision counts the port budgets from
+# the register nearest the mean of every register, the banks' included,
+# which the banks' views hide here. That register is later at FF than the
+# one picked here, so the report outputs are padded against a reference
+# eco_output_hold_extra later, and the constraints are then read again.
+# A margin just under zero keeps the repair to the outputs that miss that
+# reference: at zero it pads every end that meets hold narrowly as well,
+# which took 126 buffers and 19 ps of the outputs' setup at SS.
+set core [at_mean_arrival core_clk]
+set_output_delay {*}$core -min [expr {-$eco_output_hold_extra}] [get_ports {rpt_valid rpt_data*}]
+report_port_paths "report outputs against the later reference"
+repair_timing -hold -hold_margin -0.01 -hold_beyond $eco_hold_floor
+report_port_paths "report outputs padded"
+reread_constraints
+read_scene_parasitics $design_dir/edit.spef
+
 # Case analysis holds scan_en in both modes, so the timer measures no slew
 # on the scan enable's nets, while the sign-off does. The report registers
 # joined the nearest flop's enable net, which then spread over 235 um and
