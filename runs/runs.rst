@@ -427,6 +427,15 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 1,090 of 41,702 cells added or moved (2.61%), 226.092 mW
+   * - output-hold-1
+     - top-eco
+     - the ECO's hold stage pads the report outputs against the flat check's reference, on clean-3's base; whole sign-off: SIGNOFF OPEN, 29 passed, open mutants and rtl (tool); make check-flat-eco passes
+     - +6.4 ps
+     - 0
+     - +0.9 ps (FF)
+     - 0
+     - 0
+     - 1,163 of 41,702 cells added or moved (2.79%), 226.11 mW
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -542,3 +551,9 @@ failed the top's sign-off on a thirteenth bench run and on report leaf nets
 named like their buffers. It gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN
 at acq_top and acq_top-eco, open only on the rows of signoff/pending, and
 renewed runs/signoff.csv.
+
+output-hold-1 pads the later revision's report outputs in its ECO hold stage
+against the reference of the project's flat timing, a bank register near the
+engine-wide mean that stands 21.4 ps later at FF than the sign-off's (record
+output-hold-1). The flat check of the revision then passes, with +6.5 ps of
+output hold and +4.7 ps of output setup, at the cost of 101 hold buffers.
