@@ -33,16 +33,16 @@ acq_top,wire_length_um,662796
 acq_top-eco,bench_hypotheses,12288
 acq_top-eco,bench_workload_end_ns,16854
 acq_top-eco,bench_workload_start_ns,11076
-acq_top-eco,cell_area_um2,8257.54
+acq_top-eco,cell_area_um2,8265.77
 acq_top-eco,core_area_um2,200439
 acq_top-eco,die_area_um2,201466
 acq_top-eco,excepted_endpoints,468
 acq_top-eco,exceptions,16
-acq_top-eco,hold_slack_ns,0.000874
+acq_top-eco,hold_slack_ns,0.000876
 acq_top-eco,max_delays_ns,5.034
 acq_top-eco,period_ns,0.678
-acq_top-eco,power_mw,226.092
-acq_top-eco,setup_slack_ns,0.006413
+acq_top-eco,power_mw,226.107
+acq_top-eco,setup_slack_ns,0.006405
 acq_top-eco,synth_cells,33256
 acq_top-eco,timed_endpoints,51452
-acq_top-eco,wire_length_um,668178
+acq_top-eco,wire_length_um,668246
