@@ -207,7 +207,7 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
        clock, and the report output registers are the free leaf by the east
        pins that the revision's report registers join.
      - rpt_ready's slack at 441 ps in the later revision's sign-off (run
-       clean-3: +6.9 ps setup, +0.9 ps hold, with the report registers by
+       clean-4: +8.2 ps setup, +0.9 ps hold, with the report registers by
        their pins, their leaves on a root of their own fed by a chain of
        buffers every 30 um, records gating-3 and queue-1); the gating
        measure's list of free groups

@@ -180,6 +180,14 @@ Each budget is the part of the cycle that the chip may use outside the
 block, measured from the clock at the block's port registers. Inputs are
 driven by a BUFx2 and outputs see 4 fF in both modes.
 
+The sign-off counts each budget from the top's register nearest the mean
+clock arrival, with the banks at their views. The flat timing of the whole
+engine counts from a bank register near the mean of every register, about
+21 ps later at FF and 7 ps earlier at SS in the later revision, so that
+revision's report outputs are padded to meet hold against both. They keep
++4.7 ps of setup in flat timing and +12.2 ps at the sign-off's reference
+(record output-hold-1).
+
 Latency
 -------
 
@@ -274,18 +282,15 @@ the searches.
 Sign-off state
 --------------
 
-Run clean-3, one ``make -j2 signoff`` from a fresh clone of this design
+Run clean-4, one ``make -j2 signoff`` from a fresh clone of this design
 with an empty build folder, gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN
 at acq_top and acq_top-eco, open only on the rows of signoff/pending: the
-bench catches 24 of 30 mutants at the top and in the revision, and the
+bench catches 25 of 30 mutants at the top and in the revision, and the
 sign-off's rtl check cannot build its own model of the RTL, where the
-routed proofs stand in. Every project check of the base passed on the same
-databases. In the later revision the flat timing check misses hold at FF by
-1.2 ps at rpt_data[92], against a reference register that stands 59 ps
-later at FF than the sign-off's, whose slack group passes. The README keeps
-the table of targets against results, and runs/clean-3.rst the record. No
-release is made from this design, since ``signoff run --release`` admits
-no open item; the hand-off views of this document are clean-3's build
-(``make handoff`` in its checkout), and their sign-off results are
-clean-3's. Release 1.0 is made from run clean-1 (runs/release-1.rst,
-doc/release-1.0.rst).
+routed proofs stand in. Every project check passed on the same databases,
+the revision's included. The README keeps the table of targets against
+results, and runs/clean-4.rst the record. No release is made from this
+design, since ``signoff run --release`` admits no open item; the hand-off
+views of this document are clean-4's build (``make handoff`` in its
+checkout), and their sign-off results are clean-4's. Release 1.0 is made
+from run clean-1 (runs/release-1.rst, doc/release-1.0.rst).

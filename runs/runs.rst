@@ -436,6 +436,33 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 1,163 of 41,702 cells added or moved (2.79%), 226.11 mW
+   * - clean-4
+     - bank
+     - make signoff from a fresh clone of a1a1223: SIGNOFF PASS, 27 checks
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, 39,334 cells, 26.683 mW
+   * - clean-4
+     - top
+     - the same run: SIGNOFF OPEN, 26 passed, open mutants (25 of 30) and rtl (tool)
+     - +5.5 ps
+     - 0
+     - +4.5 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 41,702 cells, 225.64 mW with eight banks
+   * - clean-4
+     - top-eco
+     - the same run: SIGNOFF OPEN, 27 passed, open mutants (25 of 30) and rtl (tool); every project check passes
+     - +6.4 ps
+     - 0
+     - +0.9 ps (FF)
+     - 0
+     - 0
+     - 1,163 of 41,702 cells added or moved (2.79%), 226.107 mW
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -557,3 +584,10 @@ against the reference of the project's flat timing, a bank register near the
 engine-wide mean that stands 21.4 ps later at FF than the sign-off's (record
 output-hold-1). The flat check of the revision then passes, with +6.5 ps of
 output hold and +4.7 ps of output setup, at the cost of 101 hold buffers.
+
+clean-4 is one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone of commit a1a1223 (record clean-4), with that padding and the
+saturation run's new dwells, which catch one more mutant (25 of 30). It
+gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN at acq_top and acq_top-eco,
+open only on the rows of signoff/pending, ended with status 0 after every
+project check, and renewed runs/signoff.csv.
