@@ -147,7 +147,7 @@ ci: check-tools
 	layout_status=0; \
 	scripts/ci_steps "bank layout" "$(MAKE) pnr-bank" || layout_status=$$?; \
 	scripts/ci_steps \
-	  "bank gating" "taskset -c 7-10 $(MAKE) gating-bank gating-broken record-queue-broken queue-reset-broken RECORD_CPUS=7-10" \
+	  "bank gating" "taskset -c 7-10 $(MAKE) gating-bank gating-broken record-queue-broken queue-reset-broken read-reset-broken RECORD_CPUS=7-10" \
 	  "bank gate" "$(MAKE) gate-bank gate-broken gate-checks-broken GATE_CPUS=7-10" \
 	  "bank equivalence" "$(MAKE) equiv-bank equiv-bank-final equiv-final-broken EQUIV_CPUS=7-10" \
 	  "bank early" "taskset -c 7-10 signoff run signoff/acq_bank.toml -j 4 --early $(BUILD)/acq_bank/2_place.def --out $(CI_OUT)/bank-early" \

@@ -16,7 +16,7 @@ check_env = OWN_CHECKS=$(OWN_CHECKS) \
 .PHONY: own-checks check-reset-x check-scan check-flat own-checks-broken
 
 # what make signoff runs after the sign-off of both levels
-PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken record-queue-broken queue-reset-broken check-latency check-latency-gates equiv-top-final
+PROJECT_CHECKS = own-checks gate-bank gate-top gating-bank gating-top gating-broken record-queue-broken queue-reset-broken read-reset-broken check-latency check-latency-gates equiv-top-final
 
 check-reset-x:
 	$(check_env) scripts/reset_x.sh
@@ -256,24 +256,35 @@ record-queue-broken:
 	done; \
 	exit $$status
 
-# The bench's queue_reset run on the RTL with the queue from before its reset
-# gating (tests/cases/queue_reset) must end with BENCH FAIL, the first fault
-# being a write that waited through a core reset and completed OKAY at the
-# third hclk edge after core_rst_n fell.
-QUEUE_RESET_OUT := $(OWN_CHECKS)/queue_reset
-QUEUE_RESET_FILES = $(subst rtl/top/acq_async_fifo.sv,tests/cases/queue_reset/acq_async_fifo_unmended.sv,$(TOP_FILES)) \
-  $(wildcard models/*.sv) $(call bench_files,acq_top)
-
-.PHONY: queue-reset-broken
-
-queue-reset-broken:
-	@mkdir -p $(QUEUE_RESET_OUT); result=0; \
-	$(call simulate,$(QUEUE_RESET_OUT)/unmended.log,$(QUEUE_RESET_FILES),+test=queue_reset) || result=$$?; \
-	{ grep '^BENCH' $(QUEUE_RESET_OUT)/unmended.log || true; } | sed 's/^/    /'; \
-	if [ $$result -eq 0 ] && grep -q '^BENCH FAIL [0-9]* faults, the first: .* write waiting at core reset [0-9]* ended OKAY at hclk edge 3 after core_rst_n fell' \
-	  $(QUEUE_RESET_OUT)/unmended.log; then \
-	  echo "PASS the queue_reset run rejects the unmended queue"; \
+# A bench run on the RTL with the two-clock queue replaced by an earlier one
+# from tests/cases must end with BENCH FAIL on the fault that the earlier
+# queue gives: $(call bench_rejects,RUN,QUEUE FILE,FIRST FAULT REGEX,WHAT)
+bench_rejects = mkdir -p $(OWN_CHECKS)/$(1); result=0; \
+	$(call simulate,$(OWN_CHECKS)/$(1)/unmended.log,$(subst rtl/top/acq_async_fifo.sv,$(2),$(TOP_FILES)) \
+	  $(wildcard models/*.sv) $(call bench_files,acq_top),+test=$(1)) || result=$$?; \
+	{ grep '^BENCH' $(OWN_CHECKS)/$(1)/unmended.log || true; } | sed 's/^/    /'; \
+	if [ $$result -eq 0 ] && grep -q '^BENCH FAIL [0-9]* faults, the first: $(3)' $(OWN_CHECKS)/$(1)/unmended.log; then \
+	  echo "PASS the $(1) run rejects $(4)"; \
 	else \
-	  echo "FAIL the queue_reset run on the unmended queue ended with status $$result (see $(QUEUE_RESET_OUT)/unmended.log)"; \
+	  echo "FAIL the $(1) run on $(4) ended with status $$result (see $(OWN_CHECKS)/$(1)/unmended.log)"; \
 	  exit 1; \
 	fi
+
+.PHONY: queue-reset-broken read-reset-broken
+
+# The queue_reset run, with the queue from before its reset gating
+# (tests/cases/queue_reset): the first fault must be a write that waited
+# through a core reset and completed OKAY at the third hclk edge after
+# core_rst_n fell.
+queue-reset-broken:
+	@$(call bench_rejects,queue_reset,tests/cases/queue_reset/acq_async_fifo_unmended.sv,.* write waiting at core reset [0-9]* ended OKAY at hclk edge 3 after core_rst_n fell,the queue without reset gating)
+
+# The read_reset run, with the queue patched so that its entries load while
+# their write half is in reset (tests/cases/read_reset): the first fault must be a read
+# that waited through a core reset and ended OKAY with 0 at the third hclk
+# edge after core_rst_n fell.
+READ_RESET_QUEUE := $(OWN_CHECKS)/read_reset/acq_async_fifo.sv
+read-reset-broken:
+	@mkdir -p $(OWN_CHECKS)/read_reset
+	patch -s -F0 -o - rtl/top/acq_async_fifo.sv < tests/cases/read_reset/entries_load_in_reset.patch > $(READ_RESET_QUEUE)
+	@$(call bench_rejects,read_reset,$(READ_RESET_QUEUE),.* read waiting at read reset [0-9]* (hclk [0-9.]* ns) ended OKAY at hclk edge 3 after core_rst_n fell with 00000000,the queue whose entries load in reset)

@@ -69,6 +69,7 @@ module acq_async_fifo #(
   logic write_released_sync;
 
   logic push;
+  logic storage_rst_n;
   logic stored;
   logic read_holding;
   logic load;
@@ -120,13 +121,21 @@ module acq_async_fifo #(
     end
   end
 
-  // storage, one clock gate an entry
+  // Storage, one clock gate an entry. The entries have no reset value, and
+  // their reset is the write half's once that half has seen the read half's
+  // released flag fall: each half enters its reset at its own synchronizer,
+  // and the read half may go on loading its head entry for a few of its
+  // cycles after the write half has entered its reset. A gate is open for its
+  // entry's push and while the entries' reset is asserted, so no entry
+  // changes while the read half may still take it.
+  assign storage_rst_n = write_local_rst_n | read_released_sync;
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
 
     acq_clock_gate u_gate (
       .clk         (write_clk),
-      .enable      ((push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(entry)) | ~write_local_rst_n),
+      .enable      ((push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(entry)) | ~storage_rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
