@@ -80,13 +80,17 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
        half keeps its pointer, so old commands are applied again.
      - high
      - Each queue half has an asynchronous-assert synchronizer fed by both
-       reset pins and leaves reset only after the other half. A read that
-       waits for its reply when the core resets ends with ERROR. This holds
-       while hclk runs at 280 MHz or faster from the fall of core_rst_n until
-       the queues have returned, since the core half's settle time of 16
-       cycles must cover three hclk cycles.
+       reset pins and leaves reset only after the other half. A read still
+       waiting for its reply when the slave sees the core reset ends with
+       ERROR; one whose reply the slave has taken ends OKAY with that reply,
+       since no queue entry changes while the other half may still read it.
+       This holds while hclk runs at 280 MHz or faster from the fall of
+       core_rst_n until the queues have returned, since the core half's
+       settle time of 16 cycles must cover three hclk cycles.
      - core_reset (pulses of 1, 3 and 10 core cycles with commands and a read
-       in flight, hclk at 400 MHz)
+       in flight, hclk at 400 MHz), and the read_reset resets that the same
+       run goes on with (reads of ID and of a staging word at hclk 400, 340
+       and 280 MHz, pulses of 150 ps to 30 ns); make read-reset-broken
    * - L4
      - The first AHB transfer after hresetn rises meets a slave still in reset
        and completes OKAY with no effect.

@@ -137,7 +137,7 @@ hsize not word, or haddr[1:0] not 0                                  two-cycle E
 offset not in the map                                                two-cycle ERROR, no effect
 core in reset, as the slave sees it                                  two-cycle ERROR, no effect
 command or reply queue still in reset                                wait states until it leaves reset
-read waiting when the core is reset                                  two-cycle ERROR
+read waiting when the core is reset, as the slave sees it            two-cycle ERROR
 write waiting for room when the core is reset, as the slave sees it  wait states until the queues
                                                                      return, then OKAY, and the write
                                                                      is applied after the reset
@@ -349,8 +349,8 @@ reset              effect
 core_rst_n alone   every search and context stops, queued reports are dropped,
                    rpt_valid goes to 0, samples are ignored and the sample count
                    restarts at 0. AHB transfers get ERROR while the core is in
-                   reset, a read waiting for its reply ends with ERROR, and both
-                   queues reset.
+                   reset, a read still waiting for its reply when the slave sees
+                   the reset ends with ERROR (see below), and both queues reset.
 hresetn alone      the slave and both queues reset, dropping the commands still in
                    the queues and a read reply in flight. A command that the core
                    has already taken is completed, a context load among them.
@@ -372,11 +372,13 @@ AHB slave                   after 2 hclk cycles             after 4 hclk cycles
 
 Because of the slave's lag, a write whose data phase ends at the first or
 second hclk edge after core_rst_n falls can complete OKAY and be lost with the
-queue, whether it waited for room or not. A read taken at either edge ends
-with ERROR. ERROR starts with the first transfer taken once the slave sees the
-reset. A write still in its data phase when the slave sees the reset, one
-taken at the second edge included, waits until the queues return and is
-applied to the core after its reset.
+queue, whether it waited for room or not. A read taken at either edge ends with
+ERROR. A read taken earlier whose reply the slave takes by its second edge
+after the fall ends OKAY with that reply, at the third edge at the latest.
+ERROR starts with the first transfer taken once the slave sees the reset. A
+write still in its data phase when the slave sees the reset, one taken at the
+second edge included, waits until the queues return and is applied to the core
+after its reset.
 
 hresetn is the slave's synchronous reset, and a transfer in the first hclk
 cycle after hresetn rises is taken. Either pin resets both halves of both

@@ -340,6 +340,17 @@ are reset from both pins, as the interface specification describes under
 Resets. Every clock gate is open while its reset is asserted, so gated
 registers see the reset too.
 
+A queue's entries have no reset value, and their reset is the writing half's
+once that half has seen, through its synchronizer, the reading half's
+released flag fall. Each half enters its reset at its own synchronizer, so
+the reading half may go on loading its head entry for a few of its cycles
+after the writing half has entered its reset. The released flag falls at the
+reading half's first edge in reset, after its last load, and the writing half
+sees it two of its own edges later, so no entry changes while the reading half
+may still take it. After a pulse short enough that the writing half has left
+its reset by then, the entries keep their contents through the reset; no read
+takes an entry before it is written again.
+
 There are two modes. In func, scan_en and test_mode are 0. In shift both are 1
 and both clocks run at 10 ns. Every flop except the reset synchronizers' is on
 a scan chain. Every clock gate (an ICG cell behind a wrapper) takes the test
@@ -377,7 +388,10 @@ Three cautions shape the gates:
 * Every gate is open while its reset is asserted, so a gated register takes
   its reset value, or its input, during a reset and never keeps stale state
   through one. Registers with no reset value therefore load during a reset
-  where release 1.0 held them; nothing reads them before their next load.
+  where release 1.0 held them; nothing reads them before their next load. A
+  queue's entries, which the other clock domain reads, are the exception:
+  they load only in their own reset, described above, and keep their
+  contents through a pulse too short to reach it.
 
 Tables gate by entry: the scheduler's context table, the merge's entries,
 the queues' words and the staging words each have a gate per entry, so
