@@ -75,10 +75,16 @@ puts [format "trim: banks' registers at %.1f ps, the top's at %.1f ps, %d buffer
   $bank_mean $register_mean $trims $pad_delay]
 release_trunk
 lassign [iterm_location $chain_head] x y
+# each trim buffer goes in ahead of the one before, so they are held only
+# once the chain is complete
+set trim_buffers {}
 for {set trim 0} {$trim < $trims} {incr trim} {
   set buffer [insert_buffer -buffer_cell $pad_master -load_pins [get_pins [iterm_pin_name $chain_head]] \
     -location [list [microns $x] [microns $y]] -buffer_name clock_trim -net_name clock_trim]
   set chain_head [[[ord::get_db_block] findInst [get_name $buffer]] findITerm A]
+  lappend trim_buffers $buffer
+}
+foreach buffer $trim_buffers {
   set_dont_touch $buffer
 }
 hold_trunk
