@@ -63,8 +63,11 @@ set bump_size 16.0
 set bank_watts 0.049
 set top_activity 0.05
 
-# placement
-set place_density 0.60
+# Placement. The top's cells fill about a quarter of its rows, but the
+# control unit gathers in the spine over bank column 1, whose horizontal
+# tracks it fills. A target of 0.60 there left 2,113 violations in detailed
+# routing on one netlist; 0.45 spreads it along the spine and routes clean.
+set place_density 0.45
 set tap_distance 25.0
 
 # clock trunk: buffers at the port, at the split and on the bank H, a hub
