@@ -609,6 +609,11 @@ carries the ports of four banks, about 680 nets at about 170 signal pins a
 bank. M2, M4 and M6 give about 1,870 horizontal tracks across 30 um, so the
 spine starts at under 40% of its tracks.
 
+The scheduler and the merge gather where they connect, in the spine over
+bank columns 1 and 2, and fill the horizontal tracks there long before the
+spine's rows are full. The top is therefore placed at a target density of
+0.45, which spreads them along the spine (record read-reset-1).
+
 =============================================  ======  ================================
 ports                                          edge    place
 =============================================  ======  ================================

@@ -160,8 +160,9 @@ written under `build/`.
 | `make check-tools` | checks that the four installed tools are on the path and start; `make ci` runs it first |
 | `make record-queue-broken` | the record queue's own bench in the simulator and in Verilator: its assertion must stay quiet while records are taken and stop the run when a record is pushed while the head waits |
 | `make queue-reset-broken` | the bench's queue_reset run on the RTL with the queue from before its reset gating (`tests/cases/queue_reset`): it must fail on a write that waited through a core reset and completed OKAY at the third hclk edge after core_rst_n fell |
+| `make read-reset-broken` | the bench's read_reset run on the RTL with the queue patched back to entries that load at every edge of their write half's reset (`tests/cases/read_reset`): it must fail on a read that waited through a core reset and ended OKAY with 0 at the third hclk edge after core_rst_n fell |
 | `make check-latency`, `make check-latency-gates` | the sample latency from the pins to each bank's segment buffer, on the RTL in the simulator and in Verilator, then on the routed netlists of the bank and the top |
-| `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`, `queue_reset`) |
+| `make sim TEST=name` | one testbench run on the RTL (`systems`, `boundary`, `repeat`, `restart`, `saturation`, `backpressure`, `errors`, `samples`, `core_reset`, `ahb_reset`, `idle`, `workload`, `queue_reset`, `read_reset`) |
 | `make early` | the sign-off command's early checks on the placed designs |
 | `make ci` | what CI runs (`.ci/run` calls it): lock, design, bench, coverage and mutants beside the flow through routing at both levels, the clock gating and the gates, equivalence of both netlists of each level, the early checks, and the reset and scan checks |
 | `make signoff` | rebuilds both levels and the later revision and runs the sign-off command on each, whole: the bank first (beside the top's layout with `make -j2`), then the top (beside the revision's ECO), then the revision; then the project's checks on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
@@ -178,7 +179,7 @@ gating measure (`scripts/gating_report.py`). Each has a target that shows
 it failing on a broken input (`make own-checks-broken`, `make gate-broken`,
 `make gate-checks-broken`, `make equiv-final-broken`, `make latency-broken`,
 `make gating-broken`, `make record-queue-broken`,
-`make queue-reset-broken`). The clock report's
+`make queue-reset-broken`, `make read-reset-broken`). The clock report's
 memory lead check was seen failing on the first gated bank (record
 gating-1).
 
@@ -240,7 +241,17 @@ its figure (run clean-4 unless named):
   of core_rst_n until the queues return (doc/interface.rst, Resets). With
   hclk slower or stopped during a short core_rst_n pulse the queues' halves
   lose step, and later reads return the replies of other reads, with no
-  ERROR. No testbench run covers a slow or stopped hclk.
+  ERROR. The read_reset resets run hclk at 340 and 280 MHz as well as 400
+  MHz; no testbench run covers hclk below 280 MHz, or stopped, during a
+  core reset.
+- The read_reset resets aim at the reply queue, whose writing half (the
+  core's) enters its reset first at the rated clocks. In the command queue
+  the reading half enters its reset first, so no run shows that queue's
+  entries kept while they could still be read; the mend there rests on the
+  same logic and on the reasoning in the plan (Clocks, resets and modes),
+  not on a failing case. The reply's load edge is measured once for each
+  hclk period, from one read with no reset, and the falls are placed from
+  the bench's own count of core_clk edges.
 - The reference model takes both halves of an E1-C chip from the code
   memory, where the design repeats the first half inverted, so the two
   differ for a code word loaded under a running E1-C search and for a
