@@ -463,6 +463,42 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 1,163 of 41,702 cells added or moved (2.79%), 226.107 mW
+   * - read-reset-1
+     - top
+     - placement trials on the netlist with the queue entries' reset: at density 0.60 detailed routing left 2,113 violations; 0.55, 0.50 and 0.45 routed clean
+     - +9.9, +14.5 and +17.1 ps (flow, on the sign-off's extraction)
+     - not kept
+     - +6.9, +9.0 and +8.2 ps (FF)
+     - 54,897 tracks at 0.60; 30,603, 20,828 and 18,715 tracks
+     - 2,113 at 0.60; 0 at the others
+     - die 635.58 x 316.98 um, 32,862 cells synthesized
+   * - clean-5
+     - bank
+     - make signoff from a fresh clone of 4c18665: SIGNOFF PASS, 27 checks
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, 39,334 cells, 26.683 mW
+   * - clean-5
+     - top
+     - the same run: SIGNOFF OPEN, 26 passed, open mutants (25 of 30) and rtl (tool); make check-flat fails (output hold -14.2 ps at rpt_data[27])
+     - +19.1 ps
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 43,712 cells, 225.47 mW with eight banks
+   * - clean-5
+     - top-eco
+     - the same run: SIGNOFF OPEN, 27 passed, open mutants (25 of 30) and rtl (tool); make check-flat-eco fails (rpt_ready setup -19.0 ps, output hold -7.4 ps)
+     - +1.3 ps
+     - 0
+     - +1.7 ps (FF)
+     - 0
+     - 0
+     - 857 of 43,712 cells added or moved (1.96%), 225.885 mW
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -591,3 +627,16 @@ saturation run's new dwells, which catch one more mutant (25 of 30). It
 gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN at acq_top and acq_top-eco,
 open only on the rows of signoff/pending, ended with status 0 after every
 project check, and renewed runs/signoff.csv.
+
+read-reset-1 is the queue entries' reset (a read whose reply the slave takes
+in its lag at a core reset no longer ends OKAY with 0), its bench run, and
+the placement trials that the new netlist needed: at the target density of
+0.60 the top no longer routed, and 0.45 gave the least congestion and the
+most setup slack (record read-reset-1).
+
+clean-5 is one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone of commit 4c18665 (record clean-5), with that change and the top
+placed at 0.45. It gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN at
+acq_top and acq_top-eco, open only on the rows of signoff/pending, and
+renewed runs/signoff.csv. The project's flat timing failed at the report
+port in both revisions, so the run ended with status 2.
