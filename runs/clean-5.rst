@@ -107,10 +107,17 @@ nearest its mean (443.0 ps at SS here), which the sign-off's hold and setup
 meet at every port. In this layout the flow's clock trim found the banks'
 registers at 474.4 ps and the top's at 411.4 ps at SS and added two
 buffers ahead of the top's tree (clean-4: 453.2 and 447.4 ps, no buffer),
-which brought the top's registers to 442.3 ps. The report registers thus
-stand further ahead of the flat check's bank reference than in clean-4,
-where the base met flat output hold by +1.9 ps. That reading was not
-separated by a probe in this run. The revision's ECO pads the report
+which brought the top's registers to 442.3 ps. The flat check's own
+report of rpt_data[27] at FF shows the rest: its reference is
+g_bank[4]'s drain_q[765], clocked at 333.4 ps, and the report register
+at 267.1 ps. The top's registers span 273.4 to 310.2 ps at FF (mean
+289.6 ps; clean-4: 288.4 ps), and g_bank[4]'s registers average 319.4 ps
+(clean-4: 301.9 ps), so the banks' registers now stand about 30 ps after
+the top's at FF, against 13.5 ps in clean-4. On the path to g_bank[4] a
+pad buffer on the banks' trunk, clock_pad4999, drives 81.7 fF ahead of
+clock_h_01, which takes 85.5 ps; why the tree stage placed it so was not
+traced. Where the base met flat output hold by +1.9 ps in clean-4, its
+report registers now stand 66 ps ahead of the flat reference at FF. The revision's ECO pads the report
 outputs against the flat reference (record output-hold-1), by 25 ps at
 most, which no longer covers its outputs (-7.4 ps), and rpt_ready's setup,
 +1.3 ps against the sign-off's reference, misses by 19.0 ps against the

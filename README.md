@@ -209,11 +209,13 @@ its figure (run clean-5 unless named):
   revision's rpt_ready at +1.3 ps setup, +1.7 ps hold), since it counts
   the budgets from the top's register nearest its mean arrival, and the
   flat check from a bank register near the engine-wide mean. In clean-5's
-  layout the flow's clock trim found the banks' registers 63 ps later than
-  the top's at SS and delayed the top's tree by two buffers (clean-4: 6 ps,
-  none), so the report registers stand further ahead of the flat
-  reference than before; that reading was not separated by a probe, and no
-  layout change for it was tried. `make signoff` therefore ends with status
+  layout the banks' registers arrive about 30 ps after the top's at FF
+  (clean-4: 13.5 ps), with a pad buffer on the banks' clock trunk driving
+  81.7 fF, and the flow's clock trim delayed the top's tree by two buffers
+  (clean-4: none); the report register of rpt_data[27] stands 66 ps ahead
+  of the flat reference at FF (`runs/clean-5.rst`). Why the tree stage
+  built the trunk so was not traced, and no layout change for it was
+  tried. `make signoff` therefore ends with status
   2 after the revision's sign-off, and the revision's own checks were run
   with `make -k` (all passed but flat timing).
 - At the top and in the later revision the bench catches 25 of 30 mutants,
