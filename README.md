@@ -19,7 +19,7 @@ own reset is asserted, so a write that waits for room when the core resets
 is applied after the reset; and a queue's entries change in a reset only
 once the writing half has seen the reading half stop, so a read whose reply
 the slave takes in its lag after core_rst_n falls ends OKAY with the
-register's value, at any hclk from 280 to 400 MHz. The testbench's core_reset
+register's value (run at hclk 280, 340 and 400 MHz). The testbench's core_reset
 run goes on with the queue_reset and read_reset runs' resets, each of which
 fails on the queue from before its change. The top is placed at a target
 density of 0.45 (record read-reset-1). One
