@@ -762,7 +762,10 @@ pins, up to 272 um east or west. A hub takes it to a tree over the spine's own
 registers, held to 40 ps of skew. The banks' flops are their own insertion
 later than their clock pins, so a chain of buffers holds the hub back until
 the spine's registers meet the banks' flops. The chain is common to every
-register path, so it costs no skew.
+register path, so it costs no skew. Where the spine's registers come later
+than the banks' flops, a buffer goes ahead of the H instead, and it stays
+only if it leaves the gap smaller: one such buffer moves the two sides
+about 50 ps apart at SS.
 
 The top's clock gates each get a tree of their own first, and the hub's tree
 is built after them, so that it sees the time behind each gate and clocks
@@ -806,8 +809,10 @@ after the mean of the banks' registers. The top's registers were thus 15 ps
 (SS) to 30 ps (FF) ahead of the banks' registers, so every path from the top
 into a bank held only by padding. After fill, the routed top is timed on
 the sign-off's extraction, and trim buffers go in ahead of the hub's chain
-until the top's registers meet the banks' registers' mean at SS. The last
-hold repair follows on the same parasitics.
+one at a time, each timed as placed, until the top's registers meet the
+banks' registers' mean at SS; a last buffer that carries the gap past zero
+to more than it was comes out again. The last hold repair follows on the
+same parasitics.
 
 ================================  ==========  =======================================
 limit                             value       how we meet it
@@ -860,6 +865,18 @@ core_rst_n             678 ps to the       none, release is synchronized
                        synchronizers
 scan_in, scan_out      2.0 ns in shift     shift at 10 ns
 =====================  ==================  ==========================================
+
+The sign-off counts these budgets from the top's register nearest the mean
+clock arrival, with the banks at their views. The project's flat check
+counts them from a register near the mean of every register, which is a
+bank register, and the banks' registers arrive later than the top's at FF
+than at SS: in record clock-balance-1, 4.4 ps after the top's at SS and
+about 26 ps after at FF. The last hold stage of each revision therefore pads
+the report outputs for hold against a reference later by the banks' lag at
+FF, which it takes from the banks' views, so that both checks meet them.
+In the later revision rpt_ready's window between setup at SS and hold at
+FF is about 12 ps in the flow, and its gate and rpt_valid's register take SL cells
+before the last repairs to keep it that wide.
 
 The bank's own budgets are derived in constraints/acq_bank_func.sdc. Each bank
 input leaves a top register (about 65 ps of clock-to-output at SS), crosses up

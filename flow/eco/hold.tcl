@@ -30,6 +30,31 @@ read_scene_parasitics $design_dir/edit.spef
 report_timing_corners "edited, extracted as at sign-off"
 report_port_paths "edited, extracted as at sign-off"
 
+# rpt_ready reaches rpt_valid's register through one gate, and its window
+# between setup at SS and hold at FF is a few ps, which hold padding then
+# narrows further, since a pad's delay grows more from FF to SS than the
+# window gains. The gates and registers on its paths take the SL cells,
+# whose delay and hold time are shorter, as the setup repair chose in one
+# layout (window 13.5 ps) and not in the next (5.2 ps, hold missed by
+# 2.9 ps at the sign-off). The repeaters keep their cells.
+set swapped 0
+foreach path [find_timing_paths -from [get_ports rpt_ready] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [[$inst getMaster] getName]
+    if {[string match "*_ASAP7_75t_L" $name] && ![is_repeater [$inst getMaster]]} {
+      $inst swapMaster [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+      incr swapped
+    }
+  }
+}
+puts "rpt_ready: $swapped cells on its paths take the SL cells"
+report_port_paths "rpt_ready's cells swapped"
+
 # slew and load limits on the extracted wires first
 puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 0] nets let go"
 repair_constant_nets
@@ -38,21 +63,11 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_margin
 repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_floor
 
-# The project's flat timing of the revision counts the port budgets from
-# the register nearest the mean of every register, the banks' included,
-# which the banks' views hide here. That register is later at FF than the
-# one picked here, so the report outputs are padded against a reference
-# eco_output_hold_extra later, and the constraints are then read again.
-# A margin just under zero keeps the repair to the outputs that miss that
-# reference: at zero it pads every end that meets hold narrowly as well,
-# which took 126 buffers and 19 ps of the outputs' setup at SS.
-set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -min [expr {-$eco_output_hold_extra}] [get_ports {rpt_valid rpt_data*}]
-report_port_paths "report outputs against the later reference"
-repair_timing -hold -hold_margin -0.01 -hold_beyond $eco_hold_floor
+# The report outputs padded against the flat timing's reference, as the
+# base's are (pad_report_outputs)
+report_port_paths "edited, before the outputs' padding"
+pad_report_outputs $output_hold_margin $design_dir/edit.spef -hold_beyond $eco_hold_floor
 report_port_paths "report outputs padded"
-reread_constraints
-read_scene_parasitics $design_dir/edit.spef
 
 # Case analysis holds scan_en in both modes, so the timer measures no slew
 # on the scan enable's nets, while the sign-off does. The report registers

@@ -42,9 +42,3 @@ set hold_margin 0
 # into rpt_valid leaves about 6 ps between setup at SS and hold at FF.
 set eco_hold_floor 2
 
-# The flat timing's reference for the report outputs was 21.4 ps later at
-# FF than the sign-off's in run clean-3, where rpt_data[92] met hold by
-# 20.2 ps at the sign-off and missed it by 1.2 ps in the flat check. The
-# outputs that meet hold by less than this against the ECO's reference get
-# a hold buffer.
-set eco_output_hold_extra 25

@@ -176,7 +176,19 @@ proc balance_hub {hub bank_iterms lib_file pad_master} {
       set step [expr {max(5.0, abs($last_gap - $gap))}]
     }
     puts [format "balance: bank flops at %.1f ps, registers at %.1f ps, gap %.1f ps" $bank $registers $gap]
-    if {abs($gap) < $step / 2 || ($last_gap ne "" && $gap * $last_gap < 0)} {
+    if {abs($gap) < $step / 2} {
+      break
+    }
+    # A pad that carried the gap past zero stays only if it left it
+    # smaller. One pad ahead of the bank H once turned 18.1 ps of late
+    # registers into 33.6 ps of late banks and was kept.
+    if {$last_gap ne "" && $gap * $last_gap < 0} {
+      if {abs($gap) > abs($last_gap)} {
+        remove_pad [lindex $added end]
+        set added [lrange $added 0 end-1]
+        estimate_parasitics -placement
+        puts [format "balance: the last pad taken out again, gap %.1f ps" $last_gap]
+      }
       break
     }
     set loads [expr {$gap > 0 ? $register_loads : $bank_loads}]
@@ -197,6 +209,61 @@ proc balance_hub {hub bank_iterms lib_file pad_master} {
   }
   puts "balance: [llength $added] buffers added"
   return $added
+}
+
+# Mean clock arrival at the banks' registers at a corner, from their views:
+# each bank's clock pin, its latest flop's insertion at the pin's slew, less
+# bank_register_tail, by which the registers' mean comes before that flop
+proc bank_register_mean {corner lib_file} {
+  global bank_master core_clock bank_register_tail
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      set pin [get_pins [$inst getName]/$core_clock]
+      set slew [get_property $pin slew_max_rise]
+      set sum [expr {$sum + [clock_pin_arrival $pin $corner] + [block_insertion $lib_file $core_clock $slew]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - $bank_register_tail}]
+}
+
+# The project's flat timing counts the port budgets from the register
+# nearest the mean of every register, the banks' included, which the banks'
+# views hide from the flow and the sign-off. That register is later at FF
+# than the top's reference by about the banks' lag behind it, so the report
+# outputs are padded for hold against a reference that much later, and
+# margin more, and the constraints are then read again. The lag follows the
+# layout: the flat check's gap was 21.4 ps in one and 23.2 ps in another,
+# where the views gave 26.5 ps. A repair margin just under zero keeps the
+# repair to the outputs that miss that reference: at zero it pads every end
+# that meets hold narrowly as well, which took 126 buffers and 19 ps of the
+# outputs' setup at SS.
+proc pad_report_outputs {margin spef args} {
+  set core [at_mean_arrival core_clk]
+  set lag [expr {[bank_register_mean fast [lindex $::env(EXTRA_LIBS_FAST) 0]] - [clock_pin_arrival [lindex $core end] fast]}]
+  set extra [expr {max(0.0, $lag) + $margin}]
+  puts [format "outputs: the banks' registers %.1f ps after the reference at FF, report outputs padded against %.1f ps" $lag $extra]
+  set_output_delay {*}$core -min [expr {-$extra}] [get_ports {rpt_valid rpt_data*}]
+  repair_timing -hold -hold_margin -0.01 {*}$args
+  reread_constraints
+  read_scene_parasitics $spef
+}
+
+# Takes out a pad that insert_buffer put in, its loads back on its input
+proc remove_pad {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Registers on port paths must stand near the clock's mean arrival. Each

@@ -39,8 +39,11 @@ open_top_stage $design_dir/6_fill.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The incremental session opens before the parasitics are read, so that
-# the repair times on them and not on the router's estimate
+# the repair times on them and not on the router's estimate. The fillers go
+# first: while they stood, the report outputs' hold repair found no room
+# for a single buffer by the east pins.
 follow_edits
+remove_fillers
 read_scene_parasitics $design_dir/6_fill.spef
 report_timing_corners "filled, extracted as at sign-off"
 report_bank_paths "before the trim"
@@ -51,43 +54,43 @@ report_bank_paths "before the trim"
 # banks' registers arrive on average bank_register_tail before their latest.
 # Buffers go in ahead of the chain until the top's registers meet the
 # banks' registers' mean.
-set slow_lib [lindex $::env(EXTRA_LIBS_SLOW) 0]
-set banks {}
-set bank_sum 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq $bank_master} {
-    set pin [get_pins [$inst getName]/$core_clock]
-    set slew [get_property $pin slew_max_rise]
-    set bank_sum [expr {$bank_sum + [clock_pin_arrival $pin slow] + [block_insertion $slow_lib $core_clock $slew]}]
-    lappend banks $inst
-  }
-}
-set bank_mean [expr {$bank_sum / [llength $banks] - $bank_register_tail}]
+set bank_mean [bank_register_mean slow [lindex $::env(EXTRA_LIBS_SLOW) 0]]
 set register_mean [register_arrival_midway $core_clock]
 set chain_head [[[ord::get_db_block] findInst clock_hub] findITerm A]
 while {[string match "clock_pad*" [[[driver_iterm [$chain_head getNet]] getInst] getName]]} {
   set chain_head [[[driver_iterm [$chain_head getNet]] getInst] findITerm A]
 }
-set pad [[driver_iterm [[[[ord::get_db_block] findInst clock_hub] findITerm A] getNet]] getInst]
-set pad_delay [expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise] - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
-set trims [expr {max(0, int(round(($bank_mean - $register_mean) / $pad_delay)))}]
-puts [format "trim: banks' registers at %.1f ps, the top's at %.1f ps, %d buffers of %.1f ps ahead of the chain" \
-  $bank_mean $register_mean $trims $pad_delay]
+set gap [expr {$bank_mean - $register_mean}]
+puts [format "trim: banks' registers at %.1f ps, the top's at %.1f ps" $bank_mean $register_mean]
 release_trunk
 lassign [iterm_location $chain_head] x y
-# each trim buffer goes in ahead of the one before, so they are held only
-# once the chain is complete
+# One buffer at a time goes in ahead of the one before, each timed as
+# placed, and the last comes out again if it carried the gap past zero to
+# more than it was. A count from the delay of the hub's own driver, which
+# drives the whole bank H where a trim buffer drives one pin, once took two
+# buffers for 63.0 ps and left 32.1 ps. They are held only once the chain
+# is complete.
 set trim_buffers {}
-for {set trim 0} {$trim < $trims} {incr trim} {
+while {$gap > 0} {
   set buffer [insert_buffer -buffer_cell $pad_master -load_pins [get_pins [iterm_pin_name $chain_head]] \
     -location [list [microns $x] [microns $y]] -buffer_name clock_trim -net_name clock_trim]
-  set chain_head [[[ord::get_db_block] findInst [get_name $buffer]] findITerm A]
+  set name [get_name $buffer]
+  set trimmed [expr {$bank_mean - [register_arrival_midway $core_clock]}]
+  puts [format "trim: %s, gap %.1f ps" $name $trimmed]
+  if {abs($trimmed) >= abs($gap)} {
+    remove_pad $name
+    puts "trim: $name taken out again"
+    break
+  }
+  set chain_head [[[ord::get_db_block] findInst $name] findITerm A]
   lappend trim_buffers $buffer
+  set gap $trimmed
 }
 foreach buffer $trim_buffers {
   set_dont_touch $buffer
 }
 hold_trunk
+puts "trim: [llength $trim_buffers] buffers ahead of the chain"
 puts [format "trim: the top's registers at %.1f ps" [register_arrival_midway $core_clock]]
 report_bank_paths "after the trim"
 
@@ -98,6 +101,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # hold at the fast corner in both modes, with a margin for the new nets,
 # which are timed on estimates until they are routed
 repair_timing -hold -hold_margin $eco_hold_margin
+pad_report_outputs $output_hold_margin $design_dir/6_fill.spef
 
 # The scan enable's leaves were grouped at the first placement, and the
 # final one spreads some of them over 150 um of the spine. Case analysis
@@ -123,7 +127,6 @@ puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1]
 # farther than the limit go back where they stood, and every cell is then
 # legalized within the limit, the fillers out of the way.
 puts "eco: [restore_places $places $eco_max_displacement] cells moved back"
-remove_fillers
 detailed_placement -max_displacement $eco_max_displacement
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental

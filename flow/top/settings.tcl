@@ -138,6 +138,14 @@ set eco_setup_margin 5
 # and legalizes its cells within this, in um
 set eco_max_displacement 10
 
+# The report outputs are padded for hold, in the last hold stage of each
+# revision, against the flat timing's reference, which the banks' views
+# place about their lag behind the flow's reference at FF, and against
+# this much more, in ps. The views' lag came out above the flat check's own
+# gap (26.5 ps against 23.2 ps at rpt_data[27]), and in the later revision
+# 5 ps more cost rpt_data[127] its setup at SS (-4.8 ps flat).
+set output_hold_margin 0
+
 # The last slew repair aims at this share of the cells' limit: its new nets
 # are estimates until routed, and at 90% one of them came out at 355 ps
 # against the sign-off's 320 ps once routed
