@@ -96,6 +96,9 @@ foreach port $sample_ports {
   set x [expr {$x + $sample_pin_pitch}]
 }
 
+# the base's clock tree stays where it stands (hold_clock_cells)
+set held_clock [hold_clock_cells]
+
 # first places: the 9th sample register beside the spares, the port
 # buffers at their pins, the report registers at the output buffers, every
 # other new cell amid its pins
@@ -158,6 +161,7 @@ check_placement -verbose
 report_port_paths "edited and repaired, the router's extraction"
 
 puts "edit: [count_router_markers $design_dir/edit_drc.rpt] router violations"
+release_cells $held_clock
 write_db $design_dir/edit.odb
 write_def $design_dir/edit.def
 report_clock_tree_summary

@@ -90,7 +90,10 @@ puts "constant trees: [hold_constant_trees [list $scan_enable_port test_mode] 1]
 # and on the base it carried a cell 91 um down the spine; cells that it
 # moves farther than the limit go back, and all are legalized within it.
 puts "eco: [restore_places $places $eco_max_displacement] cells moved back"
+# the base's clock tree stays where it stands (hold_clock_cells)
+set held [hold_clock_cells]
 detailed_placement -max_displacement $eco_max_displacement
+release_cells $held
 puts "eco: [follow_edits -detailed]"
 global_route -end_incremental
 puts "eco: [mend_routes] markers left after the last mends"

@@ -617,3 +617,31 @@ proc split_far_loads {cells reach} {
   }
   return $copies
 }
+
+# The revision keeps the base's clock tree as it stands: every placed cell
+# that drives a clock is held through the revision's legalizations, which
+# had moved a report leaf by one site to make room for new cells by the
+# east pins. Returns the cells, for release_cells.
+proc hold_clock_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"] {
+      if {[sta::is_clock $pin]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        break
+      }
+    }
+  }
+  puts "eco: [llength $held] clock cells held"
+  return $held
+}
+
+proc release_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
