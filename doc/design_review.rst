@@ -211,12 +211,12 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
        clock, and the report output registers are the free leaf by the east
        pins that the revision's report registers join.
      - rpt_ready's slack at 441 ps in the later revision's sign-off (run
-       clean-5: +1.3 ps setup, +1.7 ps hold, with the report registers by
-       their pins, their leaves on a root of their own fed by a chain of
-       buffers every 30 um, records gating-3 and queue-1; the project's
-       flat timing, which counts from a bank register, finds rpt_ready 19.0
-       ps short of setup in clean-5, a listed miss); the gating measure's
-       list of free groups
+       clean-6: +4.1 ps setup at SS, +5.6 ps hold at FF, with the report registers by their pins, their
+       leaves on a root of their own fed by a chain of buffers every 30 um,
+       records gating-3 and queue-1, and SL cells on rpt_ready's gate and
+       rpt_valid's register, record clock-balance-1; the project's flat
+       timing, which counts from a bank register, passes in clean-6); the
+       gating measure's list of free groups
    * - P3
      - The plan's counts of the top's gated groups summed to 8,587 of
        10,602 registers, part of the top is on hclk, and its goals were

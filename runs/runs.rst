@@ -499,6 +499,42 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 857 of 43,712 cells added or moved (1.96%), 225.885 mW
+   * - clock-balance-1
+     - top, top-eco
+     - five trial layouts of the top and the revision (the hub's balance and clock trim mended, the report outputs padded against the banks' lag at FF, SL cells on rpt_ready's paths); sign-off slack check and make check-flat on each
+     - top +18.4 to +18.5 ps, revision +6.3 to +10.6 ps
+     - 0
+     - top +7.7 to +9.0 ps, revision -2.9 to +3.1 ps (FF)
+     - not kept
+     - 0
+     - the last trial: make check-flat passes in both revisions
+   * - clean-6
+     - bank
+     - make signoff from a fresh clone of 0c75b81: SIGNOFF PASS, 27 checks
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, 39,334 cells, 26.683 mW
+   * - clean-6
+     - top
+     - the same run: SIGNOFF OPEN, 26 passed, open mutants (25 of 30) and rtl (tool); every project check of the base passes, make check-flat included
+     - +18.4 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 44,105 cells, 225.26 mW with eight banks
+   * - clean-6
+     - top-eco
+     - the same run failed frozen (a report leaf moved one site); rebuilt at 63e2a13 in the same checkout: SIGNOFF OPEN, 27 passed, open only on the rows of signoff/pending
+     - +4.1 ps
+     - 0
+     - +5.6 ps (FF)
+     - 0
+     - 0
+     - 862 of 44,105 (1.95%), 225.67 mW
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -640,3 +676,19 @@ placed at 0.45. It gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN at
 acq_top and acq_top-eco, open only on the rows of signoff/pending, and
 renewed runs/signoff.csv. The project's flat timing failed at the report
 port in both revisions, so the run ended with status 2.
+
+clock-balance-1 mends the top's clock balance, whose tree stage had kept a
+buffer ahead of the banks' H that overshot, and whose clock trim counted
+its buffers from the wrong delay, and pads the report outputs of both
+revisions against the banks' lag behind the sign-off's reference at FF.
+In its last trial the project's flat check passes in both revisions
+(record clock-balance-1).
+
+clean-6 is one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone of commit 0c75b81 (record clean-6), with those changes. It gave
+SIGNOFF PASS at acq_bank and SIGNOFF OPEN at acq_top, open only on the rows
+of signoff/pending, and every project check of the base passed. The
+revision failed the frozen check, since its ECO had moved a report leaf by
+one site; at commit 63e2a13, which holds the clock cells through the ECO,
+it was rebuilt and signed off again in the same checkout (SIGNOFF OPEN, 27 passed, open only on the rows of signoff/pending).
+runs/signoff.csv was renewed.

@@ -7,9 +7,9 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top after routing (run clean-5)](runs/clean-5-top.png)
+![acq_top after routing (run clean-6)](runs/clean-6-top.png)
 
-![acq_top-eco after the ECO (run clean-5)](runs/clean-5-eco.png)
+![acq_top-eco after the ECO (run clean-6)](runs/clean-6-eco.png)
 
 ## Targets and results
 
@@ -22,45 +22,48 @@ the slave takes in its lag after core_rst_n falls ends OKAY with the
 register's value (run at hclk 280, 340 and 400 MHz). The testbench's core_reset
 run goes on with the queue_reset and read_reset runs' resets, each of which
 fails on the queue from before its change. The top is placed at a target
-density of 0.45 (record read-reset-1). One
-`make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-4c18665 with an empty `build/` (run clean-5, 1 h 32 min) built both levels and
-the later revision to GDS and signed them off: SIGNOFF PASS at acq_bank
-(27 checks), SIGNOFF OPEN at acq_top (26 passed) and SIGNOFF OPEN at
-acq_top-eco (27 passed), with both power goals met. What stays open in
+density of 0.45 (record read-reset-1). The top's clock tree balances its
+registers against the banks' without overshoot, and both revisions pad the
+report outputs against the banks' lag at FF, so that the project's flat
+timing meets the report port as the sign-off does (record
+clock-balance-1). One `make -j2 signoff SIGNOFF_FLAGS=--record` from a
+fresh clone of commit 0c75b81 with an empty `build/` (run clean-6, 1 h 37
+min) built both levels and the later revision to GDS and signed them off:
+SIGNOFF PASS at acq_bank (27 checks) and SIGNOFF OPEN at acq_top (26
+passed), with every project check of the base passed. The revision failed
+the sign-off's frozen check there, since its ECO had moved one report leaf
+of the base's clock tree by one site; commit 63e2a13 holds the clock cells,
+and in the same checkout the revision was rebuilt and signed off again:
+SIGNOFF OPEN, 27 passed, open only on the rows of signoff/pending. Both power goals are met. What stays open in
 `signoff/pending` is that the bench catches 25 of 30 mutants at the top and
 in the revision, under the 85% bar, and the sign-off's rtl check cannot
 build its own model of the RTL (a tool limit; the routed proofs stand in).
-Every project check passed but the flat timing across the hierarchy of both
-revisions, which misses at the report port (Open), so `make signoff` ended
-with status 2. No release is made from this branch, since
-`signoff run --release` admits no open item. Release 1.0 is made, and its
-results follow the table below.
+No release is made from this branch, since `signoff run --release` admits
+no open item. Release 1.0 is made, and its results follow the table below.
 
-| target | limit | release 1.0 | release 1.1 (run clean-2) | this branch (run clean-5) |
+| target | limit | release 1.0 | release 1.1 (run clean-2) | this branch (run clean-6) |
 |---|---|---|---|---|
-| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW; revision 225.40 mW | 26.683 mW, 225.47 mW (the top's own 12.0 mW); revision 225.89 mW |
+| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW; revision 225.40 mW | 26.683 mW, 225.26 mW (the top's own 11.8 mW); revision 225.67 mW |
 | clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates) | the same; gating measure passes at both levels |
 | memory clocks | gated by each macro's enable | every edge | gated; the six memories take 3.1 mW a bank (24.6 mW before) | the same bank |
 | memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps (run gating-2) | the same bank |
-| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps | bank +20.8 ps, top +19.1 ps, revision +1.3 ps; flat +17.1 ps, revision -19.0 ps (miss, at rpt_ready) |
-| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps | bank +6.1 ps, top +8.2 ps, revision +1.7 ps; flat -14.2 ps and revision -7.4 ps (misses, at report outputs) |
-| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup, +1.0 ps hold | +1.3 ps setup at SS, +1.7 ps hold at FF |
-| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps; engine spread 79.2 ps, 57.3 ps within each bank | bank 18.0 ps, top 39.1 ps (sign-off); engine spread 71.4 ps, 57.3 ps within each bank (make check-flat, SS) |
-| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps | bank 180.1 ps, top 443.0 ps (sign-off); 517.6 ps at the engine's latest clock pin (make check-flat, SS) |
-| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps | bank 38.8 ps, top 28.0 ps |
+| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps | bank +20.8 ps, top +18.4 ps, revision +4.1 ps; flat +18.7 ps, revision +4.6 ps |
+| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps | bank +6.1 ps, top +9.0 ps, revision +5.6 ps; flat +5.9 ps, revision +5.9 ps |
+| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup, +1.0 ps hold | +4.1 ps setup at SS, +5.6 ps hold at FF |
+| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps; engine spread 79.2 ps, 57.3 ps within each bank | bank 18.0 ps, top 35.8 ps (sign-off); engine spread 75.3 ps, 57.3 ps within each bank (make check-flat, SS) |
+| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps | bank 180.1 ps, top 438.1 ps (sign-off); 488.6 ps at the engine's latest clock pin (make check-flat, SS) |
+| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps | bank 38.8 ps, top 30.3 ps |
 | static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% | 0.47%, 0.57% |
-| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) | 857 of 43,712 (1.96%) |
-| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized | 8 x 36,814 + 32,854 = 327,366 synthesized; 43,712 placed at the top |
+| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) | 862 of 44,105 (1.95%) |
+| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized | 8 x 36,814 + 32,854 = 327,366 synthesized; 44,105 placed at the top |
 
-The figures are the sign-off's in run clean-5 (`runs/clean-5.rst`), or
+The figures are the sign-off's in run clean-6 (`runs/clean-6.rst`), or
 the project check that the row names. The bank's RTL and flow did not
 change, and its figures equal release 1.1's. At the top the report
 registers' leaves hang from their root directly and the chain that feeds
-them has a buffer every 30 um (record queue-1), and the revision's ECO pads
-the report outputs against the flat check's reference (record
-output-hold-1); in clean-5's layout that padding no longer covers the flat
-check's outputs. The IR and power figures rest on macro views that are
+them has a buffer every 30 um (record queue-1), and both revisions pad the
+report outputs against the flat check's reference (record
+clock-balance-1). The IR and power figures rest on macro views that are
 typical only, and are estimates. `runs/runs.rst` has every run.
 
 ### Release 1.0
@@ -125,7 +128,7 @@ estimates. `runs/runs.rst` has every run.
 |---|---|---|
 | 1.0 | 02f6c59 (design), landed as d8ca91a | both revisions signed off with `signoff run --release` (run release-1); misses clock gating throughout (run power-1) |
 | 1.1 | not made; signed off with open items from commit d102601 (run clean-2) | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top; `signoff run --release` admits no open item, and two stand (Open) |
-| none | this branch, signed off with the same open items from commit 4c18665 (run clean-5) | release 1.1's design with the queues' reset gating and the queue entries' reset, the interface documents completed, the revision's report outputs padded for flat timing, the saturation run's new dwells and the read_reset resets, and the top placed at 0.45; not released for the same reason, and its flat timing misses at the report port |
+| none | this branch, signed off with the same open items from commit 63e2a13 (run clean-6; bank and base top built from 0c75b81, whose flow files for them 63e2a13 keeps) | release 1.1's design with the queues' reset gating and the queue entries' reset, the interface documents completed, the saturation run's new dwells and the read_reset resets, the top placed at 0.45, its clock balance mended and both revisions' report outputs padded for flat timing; not released for the same reason |
 
 A release is rebuilt from its commit in a fresh clone with an empty
 `build/`, with the same commands as the current design:
@@ -200,24 +203,8 @@ gating-1).
 ## Open
 
 Neither release 1.1 nor this branch is released. What stands, each with
-its figure (run clean-5 unless named):
+its figure (run clean-6 unless named):
 
-- The project's flat timing across the hierarchy fails at the report port
-  in both revisions: in the base, output hold at rpt_data[27] by -14.2 ps
-  at FF; in the revision, rpt_ready's setup by -19.0 ps at SS and output
-  hold at rpt_data[96] by -7.4 ps. The sign-off meets these ports (the
-  revision's rpt_ready at +1.3 ps setup, +1.7 ps hold), since it counts
-  the budgets from the top's register nearest its mean arrival, and the
-  flat check from a bank register near the engine-wide mean. In clean-5's
-  layout the banks' registers arrive about 30 ps after the top's at FF
-  (clean-4: 13.5 ps), with a pad buffer on the banks' clock trunk driving
-  81.7 fF, and the flow's clock trim delayed the top's tree by two buffers
-  (clean-4: none); the report register of rpt_data[27] stands 66 ps ahead
-  of the flat reference at FF (`runs/clean-5.rst`). Why the tree stage
-  built the trunk so was not traced, and no layout change for it was
-  tried. `make signoff` therefore ends with status
-  2 after the revision's sign-off, and the revision's own checks were run
-  with `make -k` (all passed but flat timing).
 - At the top and in the later revision the bench catches 25 of 30 mutants,
   under the 85% bar (`signoff/pending`). The saturation run now gives every
   bank a dwell of one interval, which catches the inverted saturation flag
@@ -248,11 +235,15 @@ its figure (run clean-5 unless named):
   both.
 - `signoff run --release` was not run; with the two open items it cannot
   pass at the top or in the revision.
-- Thin margins: the later revision's rpt_ready has +1.3 ps of setup at SS
-  and +1.7 ps of hold at FF at the sign-off; the top's hold is +8.2 ps;
-  the bank's static drop is 0.47% of 0.5%; the spread within a bank is
-  57.3 ps of 60 ps, with the memories' clock pins about 40 ps ahead of
-  their registers.
+- Thin margins: the later revision's rpt_ready has +4.1 ps setup at SS, +5.6 ps hold at FF at the
+  sign-off; the flat check's worst hold is +5.9 ps in both revisions; the
+  bank's static drop is 0.47% of 0.5%; the spread within a bank is 57.3 ps
+  of 60 ps, with the memories' clock pins about 40 ps ahead of their
+  registers.
+- Run clean-6 is not one uninterrupted run: its revision was rebuilt and
+  signed off again in the same checkout at commit 63e2a13, after the
+  frozen check failed at 0c75b81 (`runs/clean-6.rst`). The bank and the base
+  top were not rebuilt at 63e2a13, which changes no file of their flow.
 - A core reset of any width needs hclk at 280 MHz or faster from the fall
   of core_rst_n until the queues return (doc/interface.rst, Resets). With
   hclk slower or stopped during a short core_rst_n pulse the queues' halves
