@@ -267,9 +267,12 @@ start n                   the search's members start together at the next
                           a running search is restarted. The generation
                           counts once, when the start takes effect, and
                           until then STATE shows the old one with bit 4
-                          set. Two starts before one latch count once, and
-                          a start then a stop before one latch leave the
-                          generation unchanged.
+                          set. Two starts that wait for one latch count
+                          once, and a start then a stop that wait for one
+                          latch leave the generation unchanged. A start
+                          that takes effect at once in an idle engine, or
+                          as the engine goes idle, counts then, so a start,
+                          a stop and a start there count twice.
 stop n                    the members stop at the next latch, and no report
                           is made for the dwell under way
 SEARCH[n] write           taken only while the search is idle (STATE 0) with
