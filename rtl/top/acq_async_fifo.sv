@@ -43,7 +43,9 @@ module acq_async_fifo #(
   // full when the pointers differ in their two top Gray bits only
   localparam logic [INDEX_BITS:0] FULL_MASK = (INDEX_BITS + 1)'(3) << (INDEX_BITS - 1);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  // The entries are registers, a packed vector of words, since each has a
+  // clock gate of its own and so the store is no memory with one write clock.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [INDEX_BITS:0] write_pointer;
   logic [INDEX_BITS:0] write_pointer_gray;

@@ -19,7 +19,9 @@ module acq_report_out (
   localparam int DEPTH = 4;
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  logic [127:0]          storage [DEPTH];
+  // The entries are registers, a packed vector of words, since each has a
+  // clock gate of its own and so the store is no memory with one write clock.
+  logic [DEPTH-1:0][127:0] storage;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   count;
