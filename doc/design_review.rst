@@ -211,11 +211,12 @@ finding; runs that do not pass yet are listed in tb/pending and signoff/pending.
        clock, and the report output registers are the free leaf by the east
        pins that the revision's report registers join.
      - rpt_ready's slack at 441 ps in the later revision's sign-off (run
-       clean-6: +4.1 ps setup at SS, +5.6 ps hold at FF, with the report registers by their pins, their
+       clean-7: +3.8 ps hold at FF, and setup at SS above the revision's
+       worst path of +8.5 ps, with the report registers by their pins, their
        leaves on a root of their own fed by a chain of buffers every 30 um,
        records gating-3 and queue-1, and SL cells on rpt_ready's gate and
        rpt_valid's register, record clock-balance-1; the project's flat
-       timing, which counts from a bank register, passes in clean-6); the
+       timing, which counts from a bank register, passes in clean-7); the
        gating measure's list of free groups
    * - P3
      - The plan's counts of the top's gated groups summed to 8,587 of

@@ -135,15 +135,15 @@ it. The Liberty views carry it in each arc.
 ==========================================  ==============  ==============  ==============
 core_clk, from the pin                      base, SS        base, FF        later, SS
 ==========================================  ==============  ==============  ==============
-mean arrival at the port registers          438.1 ps        275.2 ps        439.2 ps
-insertion to registers and bank pins        368.4 to        238.0 to        369.3 to
-                                            488.6 ps        331.6 ps        489.6 ps
-skew over the top's registers alone         29.6 ps         35.8 ps         29.6 ps
-spread across the engine, no derates        75.3 ps         62.6 ps         75.3 ps
+mean arrival at the port registers          440.4 ps        274.5 ps        440.6 ps
+insertion to registers and bank pins        365.9 to        239.2 to        365.9 to
+                                            492.0 ps        324.3 ps        492.0 ps
+skew over the top's registers alone         35.2 ps         42.2 ps         36.3 ps
+spread across the engine, no derates        81.2 ps         58.0 ps         81.1 ps
 spread within each bank, no derates         57.3 ps         50.2 ps         57.3 ps
 ==========================================  ==============  ==============  ==============
 
-The figures are run clean-6's. The mean arrival at the port registers is
+The figures are run clean-7's. The mean arrival at the port registers is
 the sign-off's. Insertion and the top's own skew come
 from the flow's clock report of each routed top (``make clock-top``,
 ``make clock-eco``), with the banks at their views. The spreads are the
@@ -155,9 +155,9 @@ clock pins stand about 40 ps ahead of their registers, since each memory's
 clock gate hangs from the tree for the memory's hold (release 1.1).
 
 The limits are 640 ps of insertion, 60 ps of skew within a bank and 120 ps
-across the engine. hclk reaches its 470 registers in 129.1 to 160.6 ps at SS
-and 76.5 to 99.5 ps at FF in the base (clock report), and its port
-registers at a mean of 144.5 ps at SS and 87.7 ps at FF (sign-off).
+across the engine. hclk reaches its 470 registers in 134.2 to 164.3 ps at SS
+and 76.6 to 99.7 ps at FF in the base (clock report), and its port
+registers at a mean of 149.1 ps at SS and 90.0 ps at FF (sign-off).
 The later revision adds no clock cell: its 138 new registers are new sinks
 of existing leaves.
 
@@ -188,8 +188,8 @@ the mean of every register, and at FF the banks' registers arrive about
 revision pads the report outputs against a reference that much later, so
 both checks meet every port (record clock-balance-1). A chip that times
 the block flat, or from a bank register's clock, takes the flat check's
-figures: in run clean-6, no output's hold under +5.9 ps in either
-revision and, in the revision, worst setup +4.6 ps at a sample register.
+figures: in run clean-7, no hold under +5.9 ps in either revision (at a
+bank register) and, in the revision, worst setup +2.2 ps at rpt_data[101].
 
 Latency
 -------
@@ -222,18 +222,18 @@ inside the block, so the chip must deliver the supply at the bumps:
 ===========  =======  ========  ==============================  =======
 part         share    at 0.70   measured, both revisions        run
 ===========  =======  ========  ==============================  =======
-top          2.5%     17.5 mV   VDD 0.40%, VSS 0.57%            clean-6
+top          2.5%     17.5 mV   VDD 0.40%, VSS 0.57%            clean-7
 bank         0.5%     3.5 mV    VDD 0.42%, VSS 0.47%            clean-3
-sum          3.0%     21.0 mV   VDD 0.82%, VSS 1.04%            clean-6
+sum          3.0%     21.0 mV   VDD 0.82%, VSS 1.04%            clean-7
 ===========  =======  ========  ==============================  =======
 
 The sign-off's static analysis feeds the top at the bumps' points and draws
-each bank's current at its supply pins. In clean-6 the worst VDD drop
+each bank's current at its supply pins. In clean-7 the worst VDD drop
 stands in g_bank[1] and the worst VSS drop in g_bank[2].
 The grid is derived in the Choiseul-ACQ plan, section Power grid and IR
-drop. The block takes 225.26 mW at the typical corner on the workload
-(225.67 mW in the later revision), of which each bank takes 26.68 mW and
-the top's own cells 11.8 mW (clean-6). Release 1.0 took 426.8 mW, 49.1 mW
+drop. The block takes 225.38 mW at the typical corner on the workload
+(225.77 mW in the later revision), of which each bank takes 26.68 mW and
+the top's own cells 11.9 mW (clean-7). Release 1.0 took 426.8 mW, 49.1 mW
 a bank: release 1.1 gates the registers' and the memories' clocks.
 
 Typical-only memories
@@ -285,15 +285,13 @@ the searches.
 Sign-off state
 --------------
 
-Run clean-6, one ``make -j2 signoff`` from a fresh clone of this design's
-bank and base top with an empty build folder and the later revision then
-rebuilt and signed off again in the same checkout at this design's
-commit, gave SIGNOFF PASS at acq_bank and SIGNOFF OPEN at acq_top and
-acq_top-eco, open only on the rows of signoff/pending: the bench catches
-25 of 30 mutants at the top and in the revision, and the sign-off's rtl
-check cannot build its own model of the RTL, where the routed proofs stand
-in. Every project check passed on the same databases, the flat timing of both revisions included. The README keeps the table of targets against
-results, and runs/clean-6.rst the record. No release is made from this
-design, since ``signoff run --release`` admits no open item. ``make handoff`` was not run on clean-6's build; the last hand-off views were built from clean-4's layout, which this design no longer matches.
+Run clean-7, one uninterrupted ``make -j2 signoff`` from a fresh clone of
+this design's commit with an empty build folder, gave SIGNOFF PASS at
+acq_bank, acq_top and acq_top-eco, with signoff/pending empty, and every
+project check passed on the same databases, the flat timing of both
+revisions included. The README keeps the table of targets against results,
+and runs/clean-7.rst the record. Release 1.1 is made from that build by
+``signoff run --release`` at each level (runs/release-2.rst,
+doc/release-1.1.rst), and ``make handoff`` built the hand-off views from it.
 Release 1.0 is made from run clean-1 (runs/release-1.rst,
 doc/release-1.0.rst).

@@ -502,12 +502,25 @@ enable is low (load port, coherent and noncoherent stages, peak detector,
 saturation flags), and the back end as a whole was not decided. The locked
 testbench of release 1.0, coverage and mutants carry the function.
 
-One RTL change followed the freeze, for a failing test: the record queue's
-assertion (push only while the head is free) stopped every gate-level run
-of the top in its first cycles, since the banks' reset registers at the top
-power up high there and the assertion saw the queue's power-up state. It is
-now armed from the bank's first reset on (record clean-2). The flag that
-arms it drives nothing else and synthesis drops it.
+Four RTL changes followed the freeze, each for a failing test or check:
+
+* The record queue's assertion (push only while the head is free) stopped
+  every gate-level run of the top in its first cycles, since the banks' reset
+  registers at the top power up high there and the assertion saw the queue's
+  power-up state. It is now armed from the bank's first reset on (record
+  clean-2). The flag that arms it drives nothing else and synthesis drops it.
+* A queue half reports no room or data, and moves no pointer, while its own
+  reset is asserted (bench run queue_reset, record clean-3).
+* A queue's entries take their reset only once the writing half has seen the
+  reading half stop, as described under Clocks, resets and modes (bench run
+  read_reset, record clean-5).
+* The entries of both queues and of the report queue are a packed vector of
+  registers rather than an array. Each entry has a clock gate of its own, so
+  the store has one write clock an entry, and a reader that infers a memory
+  from an array then keeps it as a memory cell with several write clocks,
+  which the sign-off's rtl check and its mutant proofs could not map (record
+  clean-7). The synthesized top holds the same 12,114 registers and 429
+  clock gates, and the sign-off counts the same 32,854 synthesized cells.
 
 Bank floorplan
 ~~~~~~~~~~~~~~

@@ -535,6 +535,60 @@ banks left out, unless a die is named.
      - 0
      - 0
      - 862 of 44,105 (1.95%), 225.67 mW
+   * - clean-7
+     - bank
+     - make signoff from a fresh clone of e7f8cdf (the queues' entries as registers, signoff/pending empty): SIGNOFF PASS, 28 checks, lock included
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - die 147.74 x 142.83 um, 39,334 cells, 26.683 mW
+   * - clean-7
+     - top
+     - the same run: SIGNOFF PASS, 29 checks (mutants 28 of 30, rtl passes); every project check of the base passes, make check-flat included
+     - +8.1 ps
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0
+     - die 635.58 x 316.98 um, 42,571 cells, 225.38 mW with eight banks
+   * - clean-7
+     - top-eco
+     - the same run: SIGNOFF PASS, 30 checks; every revision check passes
+     - +8.5 ps
+     - 0
+     - +3.8 ps (FF)
+     - 0
+     - 0
+     - 741 of 42,571 (1.74%), 225.77 mW
+   * - release-2
+     - bank
+     - signoff run --release on clean-7's build: SIGNOFF PASS, 29 checks
+     - +20.8 ps
+     - 0
+     - +6.1 ps (FF)
+     - as clean-7
+     - 0
+     - as clean-7
+   * - release-2
+     - top
+     - signoff run --release on clean-7's build: SIGNOFF PASS, 30 checks
+     - +8.1 ps
+     - 0
+     - +8.2 ps (FF)
+     - as clean-7
+     - 0
+     - as clean-7
+   * - release-2
+     - top-eco
+     - signoff run --release on clean-7's build: SIGNOFF PASS, 31 checks
+     - +8.5 ps
+     - 0
+     - +3.8 ps (FF)
+     - as clean-7
+     - 0
+     - as clean-7
 
 The records of the runs that decided something are synthesis-count (the lane
 count), bank-operand-register (the noncoherent operand register and the bank's
@@ -692,3 +746,17 @@ revision failed the frozen check, since its ECO had moved a report leaf by
 one site; at commit 63e2a13, which holds the clock cells through the ECO,
 it was rebuilt and signed off again in the same checkout (SIGNOFF OPEN, 27 passed, open only on the rows of signoff/pending).
 runs/signoff.csv was renewed.
+
+clean-7 is one uninterrupted ``make -j2 signoff SIGNOFF_FLAGS=--record``
+from a fresh clone of commit e7f8cdf (record clean-7), whose RTL describes
+the entries of the two queues and the report queue as a packed vector of
+registers. With that, the sign-off's rtl check and its mutant proofs read
+the stores, the rtl check passes, and the mutants reach 28 of 30, so
+signoff/pending is empty. It gave SIGNOFF PASS at acq_bank, acq_top and
+acq_top-eco, every project check passed, and runs/signoff.csv was renewed.
+
+release-2 ran ``signoff run --release`` on clean-7's build, one level at a
+time (record release-2): SIGNOFF PASS at acq_bank (29 checks), acq_top (30)
+and acq_top-eco (31), with the lock, record and levels checks included,
+and ``make handoff`` then built the hand-off views. Release 1.1 is made
+(doc/release-1.1.rst).

@@ -7,64 +7,64 @@ and 64 lanes each (12,288 code and Doppler hypotheses in real time). It is
 built on the ASAP7 kit at 1474.56 MHz, with the bank hardened once
 (`acq_bank`) and placed eight times under the top level (`acq_top`).
 
-![acq_top after routing (run clean-6)](runs/clean-6-top.png)
+![acq_top after routing (run clean-7)](runs/clean-7-top.png)
 
-![acq_top-eco after the ECO (run clean-6)](runs/clean-6-eco.png)
+![acq_top-eco after the ECO (run clean-7)](runs/clean-7-eco.png)
 
 ## Targets and results
 
-This branch holds release 1.1's design with the two-clock queues mended
-twice: a queue half reports no room or data, and moves no pointer, while its
-own reset is asserted, so a write that waits for room when the core resets
-is applied after the reset; and a queue's entries change in a reset only
-once the writing half has seen the reading half stop, so a read whose reply
-the slave takes in its lag after core_rst_n falls ends OKAY with the
-register's value (run at hclk 280, 340 and 400 MHz). The testbench's core_reset
-run goes on with the queue_reset and read_reset runs' resets, each of which
-fails on the queue from before its change. The top is placed at a target
-density of 0.45 (record read-reset-1). The top's clock tree balances its
-registers against the banks' without overshoot, and both revisions pad the
-report outputs against the banks' lag at FF, so that the project's flat
-timing meets the report port as the sign-off does (record
-clock-balance-1). One `make -j2 signoff SIGNOFF_FLAGS=--record` from a
-fresh clone of commit 0c75b81 with an empty `build/` (run clean-6, 1 h 37
-min) built both levels and the later revision to GDS and signed them off:
-SIGNOFF PASS at acq_bank (27 checks) and SIGNOFF OPEN at acq_top (26
-passed), with every project check of the base passed. The revision failed
-the sign-off's frozen check there, since its ECO had moved one report leaf
-of the base's clock tree by one site; commit 63e2a13 holds the clock cells,
-and in the same checkout the revision was rebuilt and signed off again:
-SIGNOFF OPEN, 27 passed, open only on the rows of signoff/pending. Both power goals are met. What stays open in
-`signoff/pending` is that the bench catches 25 of 30 mutants at the top and
-in the revision, under the 85% bar, and the sign-off's rtl check cannot
-build its own model of the RTL (a tool limit; the routed proofs stand in).
-No release is made from this branch, since `signoff run --release` admits
-no open item. Release 1.0 is made, and its results follow the table below.
+Release 1.1 is made. It has clock gating throughout and meets the power
+goals, and it holds the two-clock queues mended twice: a queue half reports
+no room or data, and moves no pointer, while its own reset is asserted, so
+a write that waits for room when the core resets is applied after the
+reset; and a queue's entries change in a reset only once the writing half
+has seen the reading half stop, so a read whose reply the slave takes in
+its lag after core_rst_n falls ends OKAY with the register's value (run at
+hclk 280, 340 and 400 MHz). The testbench's core_reset run goes on with
+the queue_reset and read_reset runs' resets, each of which fails on the
+queue from before its change. The top is placed at a target density of
+0.45 (record read-reset-1). The top's clock tree balances its registers
+against the banks' without overshoot, and both revisions pad the report
+outputs against the banks' lag at FF, so that the project's flat timing
+meets the report port as the sign-off does (record clock-balance-1). The
+entries of the queues and of the report queue are described as registers,
+which lets the sign-off's rtl check and mutant proofs read them (plan, RTL
+freeze).
 
-| target | limit | release 1.0 | release 1.1 (run clean-2) | this branch (run clean-6) |
+One uninterrupted `make -j2 signoff SIGNOFF_FLAGS=--record` from a fresh
+clone of commit e7f8cdf with an empty `build/` (run clean-7, 2 h 08 min)
+built both levels and the later revision to GDS and signed them off:
+SIGNOFF PASS at acq_bank (28 checks), acq_top (29) and acq_top-eco (30),
+with `signoff/pending` empty, and every project check passed on the same
+databases. `signoff run --release` then passed at each level on that build
+(run release-2), and `make handoff` built the hand-off views from it.
+Both power goals are met. `doc/release-1.1.rst` is the release note.
+
+| target | limit | release 1.0 | first build of 1.1 (run clean-2) | release 1.1 (run clean-7) |
 |---|---|---|---|---|
-| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW; revision 225.40 mW | 26.683 mW, 225.26 mW (the top's own 11.8 mW); revision 225.67 mW |
-| clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates) | the same; gating measure passes at both levels |
+| power on the workload, TT | 30.0 mW a bank, 260.0 mW at the top | 49.1 mW, 426.8 mW | 26.683 mW, 224.96 mW; revision 225.40 mW | 26.683 mW, 225.38 mW (the top's own 11.9 mW); revision 225.77 mW |
+| clock gating throughout | every group of 8 bits or more gated, or listed with its reason | bank 9,237 of 9,812 register bits gated, top none | bank 9,496 of 9,720 (116 gates), top 10,886 of 12,114 (429 gates) | the same; gating measure passes at both levels and in the revision |
 | memory clocks | gated by each macro's enable | every edge | gated; the six memories take 3.1 mW a bank (24.6 mW before) | the same bank |
 | memory lead at FF | at least release 1.0's, memory by memory | 0.4 to 10.2 ps | 10.6 to 21.7 ps (run gating-2) | the same bank |
-| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps | bank +20.8 ps, top +18.4 ps, revision +4.1 ps; flat +18.7 ps, revision +4.6 ps |
-| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps | bank +6.1 ps, top +9.0 ps, revision +5.6 ps; flat +5.9 ps, revision +5.9 ps |
-| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup, +1.0 ps hold | +4.1 ps setup at SS, +5.6 ps hold at FF |
-| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps; engine spread 79.2 ps, 57.3 ps within each bank | bank 18.0 ps, top 35.8 ps (sign-off); engine spread 75.3 ps, 57.3 ps within each bank (make check-flat, SS) |
-| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps | bank 180.1 ps, top 438.1 ps (sign-off); 488.6 ps at the engine's latest clock pin (make check-flat, SS) |
-| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps | bank 38.8 ps, top 30.3 ps |
+| core clock at SS | 678 ps | bank +28.9 ps, top +44.4 ps, revision +4.3 ps | bank +20.8 ps, top +6.7 ps, revision +4.9 ps | bank +20.8 ps, top +8.1 ps, revision +8.5 ps; flat +8.3 ps, revision +2.2 ps (at rpt_data[101], counted from a bank register) |
+| hold at FF | 0 ps slack | bank +4.0 ps, top +9.0 ps, revision +9.0 ps | bank +6.1 ps, top +2.7 ps, revision +1.0 ps | bank +6.1 ps, top +8.2 ps, revision +3.8 ps; flat +5.9 ps, revision +5.9 ps |
+| later revision's rpt_ready at 441 ps | 0 ps slack | +4.3 ps | +4.9 ps setup, +1.0 ps hold | +3.8 ps hold at FF; setup at SS above the revision's worst +8.5 ps (+10.8 ps in the flow's report on the sign-off's extraction) |
+| clock skew | 60 ps in a bank, 120 ps across the engine | bank 18 ps; engine spread 71.9 ps, 47.5 ps within each bank | bank 18.0 ps, top 56.0 ps; engine spread 79.2 ps, 57.3 ps within each bank | bank 18.0 ps, top 42.3 ps (sign-off); engine spread 81.2 ps, 57.3 ps within each bank (make check-flat, SS) |
+| insertion | 640 ps | bank 175 ps, top 430.1 ps (sign-off) | bank 180.1 ps, top 429.5 ps | bank 180.1 ps, top 440.4 ps (sign-off); 492.0 ps at the engine's latest clock pin (make check-flat, SS) |
+| clock slew at the registers, TT | 60 ps | bank 39.6 ps, top 23.8 ps | bank 38.8 ps, top 36.9 ps | bank 38.8 ps, top 27.6 ps |
 | static drop | 0.5% bank, 2.5% top | 0.21%, 1.05% | 0.47%, 0.57% | 0.47%, 0.57% |
-| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) | 862 of 44,105 (1.95%) |
-| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized | 8 x 36,814 + 32,854 = 327,366 synthesized; 44,105 placed at the top |
+| later revision's size | 3% of the top's cells added or moved | 1.91% | 939 of 42,293 (2.22%) | 741 of 42,571 (1.74%) |
+| cells | about 318,000 | 346,198 synthesized | 8 x 36,814 + 32,825 = 327,337 synthesized | 8 x 36,814 + 32,854 = 327,366 synthesized; 42,571 placed at the top |
 
-The figures are the sign-off's in run clean-6 (`runs/clean-6.rst`), or
+The figures are the sign-off's in run clean-7 (`runs/clean-7.rst`), or
 the project check that the row names. The bank's RTL and flow did not
-change, and its figures equal release 1.1's. At the top the report
-registers' leaves hang from their root directly and the chain that feeds
-them has a buffer every 30 um (record queue-1), and both revisions pad the
-report outputs against the flat check's reference (record
-clock-balance-1). The IR and power figures rest on macro views that are
-typical only, and are estimates. `runs/runs.rst` has every run.
+change after the first build of release 1.1, and its figures equal that
+build's. At the top the report registers' leaves hang from their root
+directly and the chain that feeds them has a buffer every 30 um (record
+queue-1), and both revisions pad the report outputs against the flat
+check's reference (record clock-balance-1). The IR and power figures rest
+on macro views that are typical only, and are estimates. `runs/runs.rst`
+has every run.
 
 ### Release 1.0
 
@@ -127,14 +127,15 @@ estimates. `runs/runs.rst` has every run.
 | release | commit | what it is |
 |---|---|---|
 | 1.0 | 02f6c59 (design), landed as d8ca91a | both revisions signed off with `signoff run --release` (run release-1); misses clock gating throughout (run power-1) |
-| 1.1 | not made; signed off with open items from commit d102601 (run clean-2) | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top; `signoff run --release` admits no open item, and two stand (Open) |
-| none | this branch, signed off with the same open items from commit 63e2a13 (run clean-6; bank and base top built from 0c75b81, whose flow files for them 63e2a13 keeps) | release 1.1's design with the queues' reset gating and the queue entries' reset, the interface documents completed, the saturation run's new dwells and the read_reset resets, the top placed at 0.45, its clock balance mended and both revisions' report outputs padded for flat timing; not released for the same reason |
+| 1.1 | e7f8cdf (design, run clean-7) | clock gating throughout and the power goals of 30.0 mW a bank and 260.0 mW at the top, the queues' reset gating and the queue entries' reset, the interface documents completed, the bench's saturation dwells and read_reset resets, the top placed at 0.45 with its clock balance mended and both revisions' report outputs padded for flat timing, and the queues' entries described as registers; both revisions signed off with `signoff run --release` (run release-2). A first build from d102601 (run clean-2) was signed off with two open items and not released |
 
 A release is rebuilt from its commit in a fresh clone with an empty
 `build/`, with the same commands as the current design:
 
-    git clone REPOSITORY acq && cd acq && git checkout d8ca91a
+    git clone REPOSITORY acq && cd acq && git checkout e7f8cdf
     make -j2 signoff
+
+(d8ca91a for release 1.0).
 
 Release 1.0 was rebuilt this way for run power-1: both levels reached GDS
 from d8ca91a and the bank's sign-off power came out at 49.133 mW, the same
@@ -198,52 +199,40 @@ gating-1).
 - `doc/integration.rst`: notes for the chip team
 - `doc/design_review.rst`: the faults found in the plan and what covers each
 - `doc/release-1.0.rst`: the release note of release 1.0: what is signed off and what stands beside it
+- `doc/release-1.1.rst`: the release note of release 1.1
 - `runs/`: the table of runs, a record of each run that decided something, and `signoff.csv`, the figures of the last recorded sign-off runs
 
 ## Open
 
-Neither release 1.1 nor this branch is released. What stands, each with
-its figure (run clean-6 unless named):
+Nothing is open in `signoff/pending`. What stands beside release 1.1,
+each with its figure (run clean-7 unless named):
 
-- At the top and in the later revision the bench catches 25 of 30 mutants,
-  under the 85% bar (`signoff/pending`). The saturation run now gives every
-  bank a dwell of one interval, which catches the inverted saturation flag
-  clear. Each of the five survivors was run on a copy of the RTL with the
-  change in the bank that the draw names, and none changed the ports in the
-  twelve runs. Two drop or invert a clock gate's reset term in the bank,
-  and every such register loads again before it is read. One inverts an
-  address bit of the context memory, a consistent reordering of its words.
-  One ends a context load a beat early, which leaves unwritten the last 32
-  bits of each context word, bits that have no effect. One starts a
-  coherent dump without a valid sum, which reloads the noncoherent stage
-  with the values it already holds. These five rest on reading the RTL
-  against the interface specification, not on a proof: the sign-off's
-  own proof of a survivor's equivalence could not run, since its model
-  keeps the same three arrays as in the rtl check below as memory cells
-  that its prover cannot read. If that reading holds, no test at the ports
-  can reach the bar with this draw. No run placed a core reset to hold the
-  coherent stage's step count at 0 or 4, where the dump-start survivor
-  repeats its dumps while the bank is idle.
-- The sign-off's rtl check cannot build its own model of the RTL at the top
-  and in the revision: its reader keeps the three arrays that are written
-  one entry under each entry's clock gate as memory cells, which it then
-  refuses, and its second reader stops at a package import. The row in
-  `signoff/pending` starts with `tool:`; it failed the same way again with
-  the sign-off's version 1.6d. The project's routed proofs stand in:
-  `make equiv-top-final` and `make equiv-eco-final` (eqcheck, the routed
-  netlist against the RTL with scan_en at 0) pass, and `make signoff` runs
-  both.
-- `signoff run --release` was not run; with the two open items it cannot
-  pass at the top or in the revision.
-- Thin margins: the later revision's rpt_ready has +4.1 ps setup at SS, +5.6 ps hold at FF at the
-  sign-off; the flat check's worst hold is +5.9 ps in both revisions; the
+- Mutants: the bench catches 28 of 30 at the top and in the revision, and
+  17 of 20 in control logic, above the specification's 26 and 14. The
+  sign-off proved three of the earlier draw's survivors equivalent or set
+  them aside by its rule (a clock gate's reset term in the carrier NCO and
+  in the wipe-off, an address bit of the context memory) and drew others in
+  their place. Two survivors stand in the draw over all modules: a coherent
+  dump started without a valid sum, which reloads the noncoherent stage
+  with the values it already holds, and a context load that ends one beat
+  early, which leaves unwritten the last 32 bits of each context word, bits
+  that have no effect. Both rest on reading the RTL against the interface
+  specification, with copies of the RTL carrying each change run through
+  the twelve bench runs with no change at the ports. The sign-off's own
+  equivalence proof ran on each and gave no verdict within its limit, and
+  no other proof was tried. No run placed a core reset to hold the coherent stage's
+  step count at 0 or 4, where the dump-start survivor repeats its dumps
+  while the bank is idle.
+- Thin margins: the later revision's rpt_ready has +3.8 ps of hold at FF
+  at the sign-off; the top's setup is +8.1 ps (+8.5 ps in the revision) on
+  the merge's paths from its search pick to the report words; the
+  revision's flat output setup is +2.2 ps at rpt_data[101], counted from a
+  bank register's clock (+61.1 ps at the sign-off, which counts from the
+  top's register nearest the mean arrival); the flat check's worst hold is
+  +5.9 ps in both revisions; the
   bank's static drop is 0.47% of 0.5%; the spread within a bank is 57.3 ps
   of 60 ps, with the memories' clock pins about 40 ps ahead of their
   registers.
-- Run clean-6 is not one uninterrupted run: its revision was rebuilt and
-  signed off again in the same checkout at commit 63e2a13, after the
-  frozen check failed at 0c75b81 (`runs/clean-6.rst`). The bank and the base
-  top were not rebuilt at 63e2a13, which changes no file of their flow.
 - A core reset of any width needs hclk at 280 MHz or faster from the fall
   of core_rst_n until the queues return (doc/interface.rst, Resets). With
   hclk slower or stopped during a short core_rst_n pulse the queues' halves
